@@ -11,3 +11,8 @@ set_input_delay {*}$core 0 [get_ports {scan_en scan_mode}]
 # without a hold check
 set_max_delay 7000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+# repair splits every net of more than 32 loads: after routing, a single
+# buffer with 140 loads on a wide select net reached 439 ps of slew against
+# the 320 ps Liberty limit, where placement estimates had seen it pass
+set_max_fanout 32 [current_design]

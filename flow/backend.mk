@@ -3,7 +3,7 @@ KLAYOUT_DIR ?= $(PLATFORM_DIR)/KLayout
 PYTHON_EXE ?= python3
 CLOCK_LAYERS ?= M5-M7
 HOLD_MARGIN ?= 15
-SETUP_MARGIN ?= 10
+SETUP_MARGIN ?= 20
 # the fakeram and fakeregfile macros have no layout in the kit
 GDS_ALLOW_EMPTY ?= fake.*
 

@@ -253,8 +253,9 @@ proc reached {net} {
 set chained {}
 set broken {}
 for {set number 0} {$number < 8} {incr number} {
-    set scan_in [$block findBTerm [format {scan_in\[%d\]} $number]]
-    set scan_out [format {scan_out\[%d\]} $number]
+    set scan_in [find_port $block scan_in $number]
+    set scan_out [find_port $block scan_out $number]
+    set scan_out [expr {$scan_out eq "NULL" ? "" : [$scan_out getName]}]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
         lappend broken "chain $number has no scan_in"
         continue

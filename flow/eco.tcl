@@ -58,6 +58,8 @@ foreach inst [$block getInsts] {
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 global_route -start_incremental
+# slew and load limits first, on the same parasitics
+repair_design -slew_margin 10 -cap_margin 10
 if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }

@@ -58,3 +58,15 @@ proc clock_source {iterm} {
     }
     return ""
 }
+
+# bit NUMBER of a port bus: a bus port's bits are named plainly, a port
+# split into scalars has its brackets escaped
+proc find_port {block name number} {
+    foreach candidate [list "$name\[$number\]" "$name\\\[$number\\\]"] {
+        set bterm [$block findBTerm $candidate]
+        if {$bterm ne "NULL"} {
+            return $bterm
+        }
+    }
+    return "NULL"
+}

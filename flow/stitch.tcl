@@ -63,8 +63,8 @@ dict for {clock numbers} $chains_of {
             set chain [concat [lrange $chain 0 [expr {$end - 1}]] [lrange $chain [expr {$end + 1}] end] [list [lindex $chain $end]]]
         }
 
-        set scan_in [$block findBTerm [format {scan_in\[%d\]} $number]]
-        set scan_out [$block findBTerm [format {scan_out\[%d\]} $number]]
+        set scan_in [find_port $block scan_in $number]
+        set scan_out [find_port $block scan_out $number]
         if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
             error "no ports for chain $number"
         }

@@ -55,7 +55,8 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 setundef -zero
-splitnets -ports
+# port buses stay whole, so the netlists keep the RTL's ports
+splitnets
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge

@@ -147,17 +147,30 @@ def declarations():
 
 
 def netlist_connections(name, netlist):
-    """named connections to a netlist whose bus ports are written bit by bit"""
+    """named connections to a netlist whose bus ports are written whole or bit by bit"""
+    text = netlist.read_text()
     found = {}
-    for direction, port, index in re.findall(r"^\s*(input|output)\s+\\?(\w+)(?:\[(\d+)\])?\s*;", netlist.read_text(), re.M):
-        found.setdefault(port, [direction, set()])[1].add(index)
+    for direction, msb, lsb, port in re.findall(r"^\s*(input|output)\s+\[(\d+):(\d+)\]\s*(\w+)\s*;", text, re.M):
+        if port in found:
+            fail(name, f"netlist port {port} is declared twice")
+        found[port] = [direction, "bus", (int(msb), int(lsb))]
+    for direction, port, index in re.findall(r"^\s*(input|output)\s+\\?(\w+)(?:\[(\d+)\])?\s*;", text, re.M):
+        entry = found.setdefault(port, [direction, "bits", set()])
+        if entry[1] != "bits":
+            fail(name, f"netlist port {port} is declared both whole and bit by bit")
+        entry[2].add(index)
     if set(found) != set(PORTS):
         fail(name, f"netlist ports differ from the testbench's: {sorted(set(found) ^ set(PORTS))}")
     connections = []
-    for port, (direction, indices) in found.items():
+    for port, (direction, kind, indices) in found.items():
         expected_direction, width = PORTS[port]
         if direction != expected_direction:
             fail(name, f"netlist port {port} is an {direction}")
+        if kind == "bus":
+            if indices != (width - 1, 0):
+                fail(name, f"netlist port {port} is [{indices[0]}:{indices[1]}], not [{width - 1}:0]")
+            connections.append(f".{port}({port})")
+            continue
         if width == 1 and indices == {""}:
             connections.append(f".{port}({port})")
             continue
