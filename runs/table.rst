@@ -81,3 +81,13 @@ estimate until sign-off. Area is standard-cell area without macros.
      - 0
      - 12,652
      - first-tree-and-route
+   * - route-2
+     - c423bc1, ECO 9ef630f
+     - routed, ECO, signoff timing groups
+     - -5.6
+     - -16.6
+     - +1.8
+     - 0
+     - 0
+     - 12,661
+     - first-routed-timing
