@@ -1,7 +1,7 @@
 First routed layout: timing sign-off and gate-level simulation
 ==============================================================
 
-Run route-1: the layout of the first tree (run record First clock tree and
+Run route-2: the layout of the first tree (run record First clock tree and
 global route) routed by the routing script of commit c423bc1 (8 threads,
 no violation), then the ECO of commit 9ef630f and the finishing stage. It
 was judged by two partial ``signoff`` runs in this build, and by nothing
@@ -73,5 +73,5 @@ names, so the bench could not bind to either netlist. Synthesis now runs
 ``input [63:0] in_data`` as the RTL does, with the same floorplan (246.78 x
 123.39 um, 53.90%) and 87,331 cells (38 fewer port buffers). Scan
 stitching, the floorplan check and the own checks' netlist reader accept
-bus ports. Every stage from synthesis on has to run again, so route-1 is
+bus ports. Every stage from synthesis on has to run again, so route-2 is
 superseded by the next full run.
