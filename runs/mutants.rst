@@ -18,7 +18,7 @@ on commit 13733cd (the RTL of commit 6d55ac1), six cores, 10.5 minutes.
    * - mutants in control logic
      - 19 of 20 caught (bar 14)
 
-Three mutants survived. Each was traced by hand, and none can be caught by
+Three mutants survived. Each was traced through the RTL, and none can be caught by
 a run that keeps to the scheduler contract, so they stay listed here.
 
 - ``rtl/cmd_crossing.sv:231``, the reset inverted in the enable of the clock
