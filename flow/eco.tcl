@@ -20,7 +20,11 @@ write_summary $out/eco_before.rpt
 
 set setup_slack [sta::worst_slack -max -corner ss]
 set hold_slack [sta::worst_slack -min -corner ff]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+# the report runs the limit checks' set-up, which the counts need
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical.rpt
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "extracted: setup $setup_slack at SS, hold $hold_slack at FF, $electrical slew, load and fanout violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "nothing to repair: the routed design is written unchanged"
     write_db $out/eco.odb
     file copy -force $out/eco_before.rpt $out/eco_timing.rpt
@@ -52,6 +56,72 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# pins over their slew or load limit on the extracted wires, which the
+# global-route estimate can miss (a flip-flop driving 68 um of wire read
+# 334 ps against 320): each driver is sized up one step, its own flavour
+proc limit_violators {} {
+    report_check_types -max_slew -max_capacitance -violators > $::out/eco_limits.rpt
+    set file [open $::out/eco_limits.rpt]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {[llength $pins] != $expected} {
+        error "read [llength $pins] slew and load violators from the report, the timer counts $expected"
+    }
+    return $pins
+}
+proc size_up {master_name} {
+    set steps {p33 p67 1 2 3 4 5 6 8 10 12 13 16 24}
+    if {![regexp {^([A-Z0-9]+)x([p0-9]+)(f?)(_ASAP7_75t_[LRS]+)$} $master_name -> base size fast flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $steps $size]
+    if {$index < 0} {
+        return ""
+    }
+    foreach bigger [lrange $steps [expr {$index + 1}] end] {
+        foreach suffix [list $fast f ""] {
+            set name ${base}x$bigger$suffix$flavour
+            if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+set resized {}
+foreach pin_name [limit_violators] {
+    set pin [get_pins $pin_name]
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            set driver [get_cells -of_objects $other]
+        }
+    }
+    if {$driver eq ""} {
+        puts "$pin_name: no driving cell to size"
+        continue
+    }
+    set name [get_full_name $driver]
+    if {$name in $resized} continue
+    set master [get_property [get_lib_cells -of_objects $driver] name]
+    set bigger [size_up $master]
+    if {$bigger eq ""} {
+        puts "$pin_name: $name ($master) has no larger size"
+        continue
+    }
+    replace_cell $driver $bigger
+    puts "$pin_name: $name sized from $master to $bigger"
+    lappend resized $name
+}
+puts "[llength $resized] drivers sized up on extracted parasitics"
+
 # the repair runs on global-route parasitics of fresh guides: on the
 # extracted ones alone it crashes, and the stored guides no longer reach
 # every pin of a routed net (RSZ-0074)
@@ -63,7 +133,9 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 # cells the repair left alone are locked, so only new and resized ones move
 set unchanged {}
