@@ -62,16 +62,18 @@ proc via_level {via} {
     return $highest
 }
 
-# signal and clock routing, regular and special wires
+# signal and clock routing, regular and special wires; one wire decoder
+# serves every net (a decoder made and deleted for each net corrupted the
+# heap on a routed database)
 set routed 0
 set over 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set highest 0
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         incr routed
-        set decoder [odb::dbWireDecoder]
         $decoder begin $wire
         while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
@@ -82,7 +84,6 @@ foreach net [$block getNets] {
                 set highest [expr {max($highest, [level [$decoder getLayer]])}]
             }
         }
-        odb::delete_dbWireDecoder $decoder
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
