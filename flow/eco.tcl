@@ -130,7 +130,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # slew and load limits first, on the same parasitics
 repair_design -slew_margin 10 -cap_margin 10
-if {$setup_slack < 0} {
+# the buffers of a fanout repair can cost setup (a BUFx2 given 32 loads
+# took a met design to -120.9 ps): setup is repaired whenever the repaired
+# design misses it on the estimate, as well as when extraction missed it
+set estimated_setup [sta::worst_slack -max -corner ss]
+puts "estimated setup after the electrical repair: $estimated_setup at SS"
+if {$setup_slack < 0 || $estimated_setup < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 if {$hold_slack < 0} {
