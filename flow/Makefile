@@ -25,10 +25,12 @@ lib_names = $(foreach vt,L R SL,asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120 asap7sc7
 	asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120 asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123)
 SS_LIBS = $(patsubst %,$(OUT)/lib/%.lib,$(call lib_names,SS))
 FF_LIBS = $(patsubst %,$(OUT)/lib/%.lib,$(call lib_names,FF))
+# typical cells serve the typical timing view alone
+TT_LIBS = $(patsubst %,$(OUT)/lib/%.lib,$(call lib_names,TT))
 SYNTH_LIBS = $(SS_LIBS)
 SEQ_LIB = $(OUT)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_LIBS = $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
-export SS_LIBS FF_LIBS SYNTH_LIBS SEQ_LIB MACRO_LIBS
+export SS_LIBS FF_LIBS TT_LIBS SYNTH_LIBS SEQ_LIB MACRO_LIBS
 
 # pictures are drawn without a display
 export QT_QPA_PLATFORM = offscreen

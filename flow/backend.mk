@@ -17,7 +17,7 @@ eco: $(OUT)/eco.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 lef: $(OUT)/$(DESIGN).lef
-liberty: $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN)_ff.lib
+liberty: $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN)_tt.lib $(OUT)/$(DESIGN)_ff.lib
 views: gds lef liberty $(OUT)/$(DESIGN).func.sdc $(OUT)/$(DESIGN).shift.sdc
 
 BACKEND_SETUP = $(SETUP) flow/summary.tcl
@@ -63,6 +63,9 @@ $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN).lef &: $(OUT)/final.odb flow/views.tcl 
 
 $(OUT)/$(DESIGN)_ff.lib: $(OUT)/final.odb flow/views.tcl constraints/$(DESIGN).func.sdc
 	$(call run,CORNER=ff $(OPENROAD) flow/views.tcl,views_ff)
+
+$(OUT)/$(DESIGN)_tt.lib: $(OUT)/final.odb flow/views.tcl constraints/$(DESIGN).func.sdc $(TT_LIBS)
+	$(call run,CORNER=tt $(OPENROAD) flow/views.tcl,views_tt)
 
 # sign-off constraints handed over as they are
 $(OUT)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc $(OUT)/final.odb

@@ -30,11 +30,12 @@ write_verilog -remove_cells $physical $out/final.v
 write_verilog -include_pwr_gnd -remove_cells $physical $out/final_pg.v
 
 # extraction after the database and DEF are written, since it drops the
-# router's patches; the kit has one rule set, so both corners share it
+# router's patches; the kit has one rule set, so every corner shares it
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/final_ss.spef
 file copy -force $out/final_ss.spef $out/final_ff.spef
+file copy -force $out/final_ss.spef $out/final_tt.spef
 read_spef -corner ss $out/final_ss.spef
 read_spef -corner ff $out/final_ff.spef
 
