@@ -20,10 +20,17 @@ write_summary $out/eco_before.rpt
 
 set setup_slack [sta::worst_slack -max -corner ss]
 set hold_slack [sta::worst_slack -min -corner ff]
-# the report runs the limit checks' set-up, which the counts need
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical.rpt
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "extracted: setup $setup_slack at SS, hold $hold_slack at FF, $electrical slew, load and fanout violations"
+# slew and load limits; the report runs the limit checks' set-up, which
+# the counts need. The flow's fanout limit guides the buffering of the
+# earlier stages: on a routed design a fanout repair puts one buffer in
+# front of the loads without regard to timing (a BUFx2 given 32 loads took
+# a met design to -120.9 ps), so the ECO reports fanout and leaves it.
+proc electrical_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical [electrical_violations $out/eco_electrical.rpt]
+puts "extracted: setup $setup_slack at SS, hold $hold_slack at FF, $electrical slew and load violations"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "nothing to repair: the routed design is written unchanged"
     write_db $out/eco.odb
@@ -121,6 +128,13 @@ foreach pin_name [limit_violators] {
     lappend resized $name
 }
 puts "[llength $resized] drivers sized up on extracted parasitics"
+# the sized cells keep their nets' extracted wires: repair on estimates
+# only where a slack or a limit is still missed
+set electrical [electrical_violations $out/eco_electrical_sized.rpt]
+set setup_slack [sta::worst_slack -max -corner ss]
+set hold_slack [sta::worst_slack -min -corner ff]
+set repair [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0}]
+puts "after sizing: setup $setup_slack at SS, hold $hold_slack at FF, $electrical slew and load violations"
 
 # the repair runs on global-route parasitics of fresh guides: on the
 # extracted ones alone it crashes, and the stored guides no longer reach
@@ -128,18 +142,20 @@ puts "[llength $resized] drivers sized up on extracted parasitics"
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 global_route -start_incremental
-# slew and load limits first, on the same parasitics
-repair_design -slew_margin 10 -cap_margin 10
-# the buffers of a fanout repair can cost setup (a BUFx2 given 32 loads
-# took a met design to -120.9 ps): setup is repaired whenever the repaired
-# design misses it on the estimate, as well as when extraction missed it
-set estimated_setup [sta::worst_slack -max -corner ss]
-puts "estimated setup after the electrical repair: $estimated_setup at SS"
-if {$setup_slack < 0 || $estimated_setup < 0} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-}
-if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# slew and load limits first, on the same parasitics, then setup and hold
+if {$repair} {
+    repair_design -slew_margin 10 -cap_margin 10
+    # the buffers of a fanout repair can cost setup (a BUFx2 given 32 loads
+    # took a met design to -120.9 ps): setup is repaired whenever the repaired
+    # design misses it on the estimate, as well as when extraction missed it
+    set estimated_setup [sta::worst_slack -max -corner ss]
+    puts "estimated setup after the electrical repair: $estimated_setup at SS"
+    if {$setup_slack < 0 || $estimated_setup < 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
 }
 
 # cells the repair left alone are locked, so only new and resized ones move
