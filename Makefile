@@ -1,6 +1,6 @@
 FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds lef liberty views
 
-.PHONY: $(FLOW_TARGETS) clean ci ci-unit ci-function ci-place ci-early ci-check signoff signoff-run signoff-checks
+.PHONY: $(FLOW_TARGETS) clean ci ci-unit ci-function ci-place ci-early ci-check signoff signoff-run signoff-checks excerpts
 
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/Makefile $@
@@ -52,3 +52,11 @@ signoff-run:
 
 signoff-checks:
 	$(MAKE) -C signoff/checks all
+
+# the excerpts that runs/ keeps from a whole sign-off run: the worst path of
+# each mode, corner and check, and the GHASH accumulate loop after routing
+RUN ?= $(shell git rev-parse --short HEAD)
+excerpts:
+	python3 flow/excerpts.py build/signoff/msec_tx $(RUN) runs/worst_paths.rpt
+	{ echo "GHASH accumulate loop at SS on the routed, extracted layout of run $(RUN); written by flow/report.tcl"; cat build/flow/final_ghash_loop.rpt; } > runs/ghash_loop_route.rpt
+	cp build/flow/final.png runs/final.png

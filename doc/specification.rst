@@ -873,6 +873,17 @@ around them. ``hclk`` enters on the north edge beside the AHB slave. Flip-flops 
 clock buffers are LVT, and SLVT is at most 32% of cells.
 
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6d55ac1, the RTL of the first whole sign-off
+run (run record First whole sign-off run). The floorplan stage measured on
+its synthesized netlist a die of 246.78 x 123.39 um, a core of 242.46 x
+119.07 um and a utilization of 53.90% at the floorplan (cells with the area
+of scan flip-flops, taps and the six macros over the core). A later change
+to the RTL needs a reason from a report, a review or a failing test,
+recorded in a run record with the change.
+
 Size
 ----
 

@@ -4,8 +4,10 @@ Runs
 One row a run. Slack figures are in ps, setup at SS and hold at FF, with
 5% OCV and 27 ps (setup) or 8 ps (hold) of uncertainty. Placement figures
 use ideal clocks and placement parasitics; the SRAM timing rests on the
-macros' typical-only Liberty with a 10% derate, so every figure here is an
-estimate until sign-off. Area is standard-cell area without macros.
+macros' typical-only Liberty with a 10% derate. Rows up to route-2 give the
+flow's own figures; release-1 and signoff-2 give those of the whole
+``signoff run``, with its own extraction. Area is standard-cell area without
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +93,23 @@ estimate until sign-off. Area is standard-cell area without macros.
      - 0
      - 12,661
      - first-routed-timing
+   * - release-1
+     - f9597b1
+     - clean build, routed, whole sign-off run
+     - +10.0
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 12,671
+     - first-signoff
+   * - signoff-2
+     - 01f259b (ECO on release-1's route)
+     - ECO, whole sign-off run with --record
+     - +9.5
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 12,672
+     - first-signoff

@@ -9,36 +9,60 @@ Software installs secure associations over an AHB-Lite slave on a 400 MHz
 fabric clock. The block is hardened flat in ASAP7 at 1.125 GHz with six SRAM
 macros.
 
-![placed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/place.png)
+![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: not signed off.** The full-size block is synthesized, placed,
-clock-tree built and routed at 1.125 GHz, but the first detailed route
-stopped in filler placement before its database was written. The
-ECO stage, GDS, the hand-off views and the whole `signoff run` have not
-completed yet, and the RTL is not frozen. The testbench passes on the RTL
-with coverage and mutants through `signoff`, and `signoff --early` passes on
-the placed database. Every open check is listed in signoff/pending.
-Placement figures come from the flow of commit dc63e07 on the RTL of commit
-6d55ac1, tree and global-route figures from commit 8c22dc4, and bench
-figures from the `signoff` runs on commit 13733cd.
+**Status: not signed off.** The full-size block is routed, passes its ECO
+and has been through the whole `signoff run` in both modes (func and
+shift) at SS, TT and FF. `make signoff` rebuilt it from a clean checkout of
+commit f9597b1 to GDS, the hand-off views, the sign-off run and the block's
+own checks (run release-1, 181 minutes); the layout judged here is that
+build's routed database through the ECO stage of commit 01f259b, which
+cleared the last three slew misses. The RTL is frozen (see below). The
+verdict is SIGNOFF OPEN: 26 checks passed and none failed outside the
+pending list. Two checks stay open and are listed in
+signoff/pending: `rtl` (the final netlist is not proved equal to the RTL:
+73 registers find no partner, and 3 registers differ) and `ir` (3.64% of
+static drop at the delay-buffer macros, against 2%). Every other check
+passed or had nothing to judge. Figures come from sign-off run signoff-2 on commit 01f259b (record: First
+whole sign-off run, runs/first-signoff.rst) unless the table says
+otherwise.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, no negative slack | WNS +2.7 ps after placement with ideal clocks; -35.2 ps on one endpoint after global route (estimates) | runs/first-placement.rst, runs/first-tree-and-route.rst |
-| hold at FF | no negative slack | +14.7 ps after global route (estimate) | runs/first-tree-and-route.rst |
-| GHASH accumulate loop | met with no exception | +155.9 ps after placement | runs/ghash_loop_place.rpt |
-| latency, first beat in to first beat out | at most 36 cycles, the same for every frame | 30 cycles, spread 0 | bench workload run |
-| line rate, sustained | at least 25 Gb/s | 25.00 Gb/s (24.996 before rounding) | bench workload run |
-| size | about 50,000 placed cells (estimate); ceiling 100,000 | 91,610 placed cells, 87,369 synthesized | runs/first-synthesis.rst |
-| outline | 2:1, west to east | 246.78 x 123.39 um | runs/first-placement.rst |
-| utilization at the floorplan | 54% | 53.90% | runs/first-placement.rst |
-| cell density after global placement | at most 65% per 20 um bin | 59.6% | runs/first-placement.rst |
-| SLVT share | at most 32% of cells | 17.3% | runs/first-placement.rst |
-| signal routing | M1 to M7 | global route on M2 to M7 with 0 overflow; detailed route with 0 violations, then the stage stopped in fill and the routed database was lost | runs/first-tree-and-route.rst |
-| static IR drop | 2% per rail | not measured yet | |
-| testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | `signoff run --only lock,design,bench,coverage,mutants` |
+| core clock at SS, 0.63 V, 100 C | 889 ps, no negative slack | +9.5 ps func (worst path u_aes_dispatch.unit_key into the AES state); +218.2 ps at TT, +323.9 ps at FF | signoff timing, func |
+| hold at FF | no negative slack | +1.2 ps at FF (into the delay-buffer macro's write data); +22.1 ps at SS, +17.9 ps at TT | signoff timing, func and shift |
+| shift mode | no negative slack | setup +4,163 ps at SS; hold as in func | signoff timing, shift |
+| GHASH accumulate loop | met with no exception | +129.0 ps at SS after routing | runs/ghash_loop_route.rpt |
+| latency, first beat in to first beat out | at most 36 cycles, the same for every frame | 30 cycles, spread 0 | signoff bench |
+| line rate, sustained | at least 25 Gb/s | 25.00 Gb/s | signoff bench |
+| size | about 50,000 placed cells (estimate); ceiling 100,000 | 87,325 synthesized; 99,738 placed logic cells after the tree and repair (3,325 taps and the fill aside) | signoff size, layout_rules |
+| outline | 2:1, west to east | 246.78 x 123.39 um (core 242.46 x 119.07 um) | floorplan stage |
+| utilization at the floorplan | 54% | 53.90% | floorplan stage |
+| SLVT share | at most 32% of cells | 17.9% | layout_rules |
+| signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router violations; no wire above M7 | routing stage, signoff routing, layout_rules |
+| slew, load | 320 ps (Liberty) | pass (13 of 13 items) | signoff electrical |
+| static IR drop | 2% per rail, 1.5 mW per SRAM | 3.64% VDD, 3.60% VSS at a delay-buffer macro counted at 7.7 mW; standard cells 1.3% (open) | signoff ir |
+| DRC, LVS | clean | pass | signoff drc, lvs |
+| testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass; lines 99.6%, branches 98.7%; 28 of 30 and 19 of 20 mutants caught | signoff bench, coverage, mutants |
+| gate-level simulation | whole bench on both netlists | pass | signoff gatesim |
+
+## RTL freeze
+
+The RTL is frozen at commit 6d55ac1, the RTL of every layout above. The
+die is 246.78 x 123.39 um and the core 242.46 x 119.07 um, and utilization
+at the floorplan is 53.90% (cells with scan flip-flops, taps and the six
+macros over the core). A later change to rtl/ needs a reason from a report,
+a review or a failing test, recorded under runs/ with the change.
+
+## Open items
+
+| item | state |
+|---|---|
+| `rtl` | open: 73 registers of the RTL and 69 of the netlist have no partner (synthesis merged u_egress.stage_pre[1:0] and final_pre[1:0] with the FCS position registers of the same next state); out_valid, out_bytes and the done registers of AES units 1 and 2 are reported different. equiv (final against synthesized netlist) and gatesim pass. Cause not found yet. |
+| `ir` | open: 3.64% (VDD) and 3.60% (VSS) at u_buffer_side.u_macro, counted at 7.7 mW (Liberty's power plus the 1.5 mW of the limits) where the specification assumes 1.5 mW per SRAM; standard cells 1.3% at most. |
+| surviving mutants | three, each traced through the RTL in runs/mutants.rst |
 
 ## Using the repository
 
@@ -46,7 +70,10 @@ figures from the `signoff` runs on commit 13733cd.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement with scan stitching |
-| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the block's own checks |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the block's own checks; fails where one fails |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF (one corner a session), final netlist, SPEF and the SDC of each mode, in build/flow/ |
+| `make -C signoff/checks negative` | each own check on a broken input, where it must fail |
+| `make excerpts RUN=name` | after a whole sign-off run: runs/worst_paths.rpt, runs/ghash_loop_route.rpt and runs/final.png |
 | `make -C tests/unit` | unit benches of the AES unit, S-box, GHASH, CRC-32, control plane and data path |
 | `python3 -m model.msec --selftest` | the reference model against the IEEE 802.1AE XPN-256 vectors |
 
@@ -54,7 +81,8 @@ Tools the project needs: the `signoff` command (version 1.6d), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Python 3 with the
 `cryptography` package. `.ci/run` installs the Debian and PyPI packages.
-Only SIGNOFF PASS from `signoff` is a sign-off.
+Only SIGNOFF PASS from `signoff` is a sign-off. runs/signoff.csv is written
+by `signoff run signoff/msec_tx.toml --record` (run signoff-2).
 
 ## Layout of the repository
 
