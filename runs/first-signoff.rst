@@ -153,7 +153,15 @@ Diagnosis and changes
 * rtl. 73 registers of the RTL, among them ``u_egress.stage_pre[1:0]``,
   ``u_egress.final_pre[1:0]`` and ``out_bytes[2]``, and 69 of the netlist
   found no partner. The synthesized netlist has no flip-flop for bits 0 and
-  1 of ``stage_pre`` and ``final_pre``. equiv proves the final netlist equal
+  1 of ``stage_pre`` and ``final_pre``: synthesis merged them with
+  ``stage_fcs_position[1:0]`` and ``final_fcs_position[1:0]``, whose next
+  states are the same (both take ``current_bytes`` or the ICV byte count).
+  ``u_aes_dispatch.issued[2]`` to ``[8]`` are listed as unpaired on both
+  sides though both netlists have them, and the RTL side names the start
+  register of AES unit 1 by the unit's input (``g_aes[1].u_aes_unit.start``)
+  where the netlist names it ``u_aes_dispatch.unit_start[1]``; the done
+  registers that the proof finds different follow those start registers
+  through busy and the round count. equiv proves the final netlist equal
   to the synthesized one and gatesim passes the whole bench on both
   netlists, so the difference lies between the RTL and synthesis. Its cause
   was not found in this run; the row stands in signoff/pending.
