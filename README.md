@@ -11,21 +11,23 @@ macros.
 
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: not signed off.** The full-size block is routed, passes its ECO
-and has been through the whole `signoff run` in both modes (func and
+**Status: not signed off.** The full-size block is routed, has been through
+its ECO stage and through the whole `signoff run` in both modes (func and
 shift) at SS, TT and FF. `make signoff` rebuilt it from a clean checkout of
 commit f9597b1 to GDS, the hand-off views, the sign-off run and the block's
 own checks (run release-1, 181 minutes); the layout judged here is that
 build's routed database through the ECO stage of commit 01f259b, which
-cleared the last three slew misses. The RTL is frozen (see below). The
+cleared the last three slew misses. A clean rebuild of the current commit
+has not been run; since f9597b1 only the ECO, finishing and view scripts
+and the own checks changed, not the inputs of any stage up to routing. The
+RTL is frozen (see below). The
 verdict is SIGNOFF OPEN: 26 checks passed and none failed outside the
 pending list. Two checks stay open and are listed in
 signoff/pending: `rtl` (the final netlist is not proved equal to the RTL:
 73 registers find no partner, and 3 registers differ) and `ir` (3.64% of
 static drop at the delay-buffer macros, against 2%). Every other check
-passed or had nothing to judge. Figures come from sign-off run signoff-2 on commit 01f259b (record: First
-whole sign-off run, runs/first-signoff.rst) unless the table says
-otherwise.
+passed or had nothing to judge. Figures come from sign-off run signoff-2 on commit 01f259b (run record
+First whole sign-off run) unless the table says otherwise.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ a review or a failing test, recorded under runs/ with the change.
 |---|---|
 | `rtl` | open: 73 registers of the RTL and 69 of the netlist have no partner (synthesis merged u_egress.stage_pre[1:0] and final_pre[1:0] with the FCS position registers of the same next state); out_valid, out_bytes and the done registers of AES units 1 and 2 are reported different. equiv (final against synthesized netlist) and gatesim pass. Cause not found yet. |
 | `ir` | open: 3.64% (VDD) and 3.60% (VSS) at u_buffer_side.u_macro, counted at 7.7 mW (Liberty's power plus the 1.5 mW of the limits) where the specification assumes 1.5 mW per SRAM; standard cells 1.3% at most. |
-| surviving mutants | three, each traced through the RTL in runs/mutants.rst |
+| surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 
 ## Using the repository
 
