@@ -1022,6 +1022,51 @@ gives 85,940 cells in place of 87,331 and a die of 245.70 x 122.85 um
 (30,184 um2), with a core of 241.38 x 118.53 um and 54.08% utilization. The
 RTL is unchanged.
 
+Reads past an array's last word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register arrays below have fewer words than their index can address.
+Synthesis ties a read past the last word to 0, as the sign-off's rtl check
+reads it (run record RTL equivalence of the synthesized netlist).
+No other net that is read may be left undriven. The synthesis of a patched
+RTL lists every undriven net before it ties them to 0, and stops on a read
+one outside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - array
+     - words
+     - index bits
+   * - ``u_aes_dispatch.timer``
+     - 3
+     - 2
+   * - ``u_aes_dispatch.job_index``
+     - 3
+     - 2
+   * - ``u_aes_dispatch.job_slot_held``
+     - 3
+     - 2
+   * - ``u_aes_dispatch.done_slot``
+     - 3
+     - 2
+   * - ``u_ingress.line``
+     - 28
+     - 5
+   * - ``u_ingress.queue_data``
+     - 5
+     - 3
+   * - ``u_ingress.queue_count``
+     - 5
+     - 3
+   * - ``u_ingress.queue_last``
+     - 5
+     - 3
+   * - ``u_keystream.store``
+     - 7
+     - 3
+
 Size
 ----
 
