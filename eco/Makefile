@@ -32,12 +32,14 @@ define eco_run
 	$(1) > $(ECO_OUT)/$(2).log 2>&1 || { tail -n 30 $(ECO_OUT)/$(2).log; exit 1; }
 endef
 
-# the patched copy, and its design file with paths into the copy
+# the patched copy with the vectors of the bench's new run, made by the
+# copy's generator, and its design file with paths into the copy
 $(ECO_SRC)/patched: $(ECO_SOURCES) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO_SRC)/tb/gen/generate.py threshold
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $(ECO)/design.json
 	touch $@
 
