@@ -239,7 +239,7 @@ index f3041b1..161ceca 100644
          self.mark_count += 1
          self.op(MARK, b=self.mark_count)
 diff --git a/tb/msec_tx_tb.sv b/tb/msec_tx_tb.sv
-index efd1e9b..b4c1e16 100644
+index efd1e9b..3544a5d 100644
 --- a/tb/msec_tx_tb.sv
 +++ b/tb/msec_tx_tb.sv
 @@ -50,6 +50,7 @@ module msec_tx_tb;
@@ -324,7 +324,7 @@ index efd1e9b..b4c1e16 100644
          OP_END: begin
            if (!drained)
              return;
-@@ -1177,6 +1201,12 @@ module msec_tx_tb;
+@@ -1177,15 +1201,31 @@ module msec_tx_tb;
      live[group] &= union_mask;
    endtask
  
@@ -336,18 +336,31 @@ index efd1e9b..b4c1e16 100644
 +
    task automatic observe(input logic [127:0] line);
      logic [31:0] value;
++    string source;
      case (line[119:96])
-@@ -1185,7 +1215,8 @@ module msec_tx_tb;
-       default: value = '1;
+-      24'd0: value = 32'(ahb_irq);
+-      24'd1: value = 32'(irq_seen);
+-      default: value = '1;
++      24'd0: begin
++        value = 32'(ahb_irq);
++        source = "ahb_irq";
++      end
++      24'd1: begin
++        value = 32'(irq_seen);
++        source = "ahb_irq seen";
++      end
++      default: begin
++        value = '1;
++        source = $sformatf("observation %0d", line[119:96]);
++      end
      endcase
      match_alternatives(script_pointer, int'(line[95:64]), value,
 -                       $sformatf("script step %0d, observation %0d", script_pointer, line[119:96]));
-+                       $sformatf("script step %0d%s, observation %0d", script_pointer, label_text(case_label),
-+                                 line[119:96]));
++                       $sformatf("script step %0d%s, %s", script_pointer, label_text(case_label), source));
    endtask
  
    task automatic complete(input bit response, input logic [31:0] read_data);
-@@ -1208,7 +1239,8 @@ module msec_tx_tb;
+@@ -1208,7 +1248,8 @@ module msec_tx_tb;
                         data_op[107:96], response ? "ERROR" : "OKAY"));
        if (op == OP_READ && !response)
          match_alternatives(data_pointer, int'(data_op[95:64]), read_data,
