@@ -291,3 +291,46 @@ The layout's sign-off and its benches brought up six more.
      - The error count is cleared at its declaration.
      - a corrupted evidence record, which now fails the errors run
      - fixed; seen to fail once
+
+The threshold event change of release 1.1, made as an ECO after release
+1.0, was reviewed in the same way.
+
+.. list-table:: Findings of the threshold event change
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - checked by
+     - status
+   * - T1
+     - Release 1.0 raises the threshold event only for the frame whose PN
+       equals the threshold, so an SA that is past it when it is loaded, or
+       installed above it, is never reported and is lookup-killed at
+       PN 2^64 - 1 without warning. The plain remedy, PN >= T, never lets
+       the interrupt settle. SA 3 at PN 2^62 + 5 under a threshold of
+       2^62, sending 24-byte frames 28 cycles apart, sets EVENTS bit 0 again
+       about ten ``hclk`` cycles after each clear, ``ahb_irq`` stays high and
+       THRESHOLD_SA shows whichever SA sent last. The only ways out
+       (IRQ_ENABLE bit 0, a new threshold) are global and hide every other
+       SA.
+     - high
+     - Under a threshold T other than 0, a frame that is not lookup-killed
+       raises the event when its PN equals T, or is above T with its low 16
+       bits all 0. An SA past T raises one event in 65,536 of its frames.
+       No register is added, and the change stays within the compare's
+       cone.
+     - threshold (a handler clears the bit while the SA sends on, and the
+       bit returns only at its next reminder PN; events on eight consecutive
+       frames of different SAs 28 and 29 cycles apart; SAs installed above
+       T, T loaded below a running PN, threshold 0)
+     - fixed in release 1.1; the run fails on release 1.0's RTL and passes
+       on the patched RTL (run record Threshold event bench)
+
+The review found these sound: the 64-bit compare beside the existing PN
+increment in the same stage, kills keeping the event off, threshold loads
+only with no frame in flight, a clear racing a new event, the event
+crossing at one event per 28 cycles, resets, and scan (no flip-flop
+added).

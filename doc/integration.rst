@@ -367,3 +367,43 @@ Installing an SA
 The threshold is loaded the same way with THRESHOLD_LO, THRESHOLD_HI and
 op 4, and a PN is read with op 2 followed by PN_READ_LO and PN_READ_HI. A
 core reset sets the threshold to 0, so software loads it again after one.
+
+
+Threshold event
+---------------
+
+The threshold T warns software that an SA must be rekeyed before its PN
+reaches 2^64 - 1, after which its frames are killed. T is chosen so that
+the PNs left above it last for the rekey at the port's highest frame rate,
+one 24-byte protected frame every 28.8 cycles (39.1 million frames a
+second). From release 1.1 a frame raises the event at T, and again past T
+at every PN whose low 16 bits are 0 (a reminder). The rule is given in the
+interface document (Registers).
+
+1. Load T with op 4 after every core reset, and enable the interrupt with
+   IRQ_ENABLE bit 0. A threshold of 0, the reset value, raises no event.
+2. On ``ahb_irq``, read EVENTS. If bit 0 is set, read THRESHOLD_SA for the
+   SA, then write EVENTS with bit 0 set to clear it. The SA may go on
+   sending, and its later frames do not set the bit again before its next
+   reminder.
+3. Rekey the SA. Install the next key in a free SA index with a first PN
+   below T, switch the scheduler's descriptors to that index, and stop
+   using the old one. An install over the same index is also possible,
+   with the outcomes for frames in flight given in the interface document
+   (Where requests meet).
+
+``ahb_irq`` is a level, so an event that comes while the handler runs
+raises it again after the clear.
+
+THRESHOLD_SA holds only the latest SA. When two SAs raise the event close
+together the first is overwritten, and it is reported again at its next
+reminder, within 65,536 of its frames. An event for an SA that was already
+reported is such a reminder, and means that the SA has not been rekeyed
+yet. An SA that is installed with a first PN above T, or that is past a T
+loaded later, is reported at its first reminder. Software that must know
+at once can read the PN of each SA with op 2 after loading T.
+
+Release 1.0 raises the event only for the frame whose PN equals T. Under
+release 1.0, software must load T before any SA's PN passes it and read
+the PN of every SA installed above T with op 2, because such an SA is
+never reported.

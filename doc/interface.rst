@@ -375,8 +375,9 @@ after any write in the data phase just before it.
    * - 0x00C
      - EVENTS
      - W1C
-     - bit 0 threshold, bit 1 lookup parity error, bit 2 buffer parity error,
-       bit 3 command lost to a reset
+     - bit 0 threshold (a frame at the threshold or at a reminder PN past
+       it), bit 1 lookup parity error, bit 2 buffer parity error, bit 3
+       command lost to a reset
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -389,7 +390,7 @@ after any write in the data phase just before it.
    * - 0x018
      - THRESHOLD_SA
      - RO
-     - bits 5:0 SA of the latest threshold event
+     - bits 5:0 SA of the frame that raised the latest threshold event
    * - 0x01C
      - ERROR_SA
      - RO
@@ -488,10 +489,15 @@ registers keep their values after a command.
 
 **Events and interrupt.** The core raises the events listed under the kill
 rules of the specification. They reach EVENTS a few ``hclk`` cycles later,
-together with THRESHOLD_SA or ERROR_SA. EVENTS bit 3 is set when a command
-is dropped because the core side was seen in reset. ``ahb_irq`` is the OR
-of EVENTS AND IRQ_ENABLE, registered in the same cycle as those two
-registers, so it changes with them.
+together with THRESHOLD_SA or ERROR_SA. With the threshold T loaded by op
+4, a frame that is not lookup-killed sets EVENTS bit 0 when T is not 0 and
+its PN equals T, or is above T with bits 15:0 all 0 (a reminder PN). A
+threshold of 0 raises no event. Release 1.0 sets the bit only for a PN
+equal to T, so also for PN 0 while T is 0, and never for an SA that is
+already past T. EVENTS bit 3 is set when a command is dropped because the
+core side was seen in reset. ``ahb_irq`` is the OR of EVENTS AND
+IRQ_ENABLE, registered in the same cycle as those two registers, so it
+changes with them.
 
 
 Where requests meet
@@ -527,12 +533,21 @@ Where requests meet
        counted.
    * - threshold load against frames
      - Frames looked up after the load compare with the new threshold, and
-       none is in flight during it.
+       none is in flight during it. An SA whose PN is already above the new
+       threshold raises its first event at its next reminder PN, within
+       65,536 frames. Loading 0 stops every threshold event. In release 1.0
+       such an SA raises none.
    * - EVENTS clear against a new event of the same bit
      - In the same ``hclk`` cycle the bit stays set. The SA register holds
        the new event's SA.
+   * - EVENTS bit 0 clear against later frames of an SA past the threshold
+     - The bit stays clear until a frame of any SA meets the rule again.
+       The same SA sets it again at its next reminder PN, the next multiple
+       of 65,536 above the PN of its last event.
    * - two events of one kind
-     - THRESHOLD_SA and ERROR_SA hold the latest.
+     - THRESHOLD_SA and ERROR_SA hold the latest. Threshold events on
+       consecutive protected frames, 28 cycles apart, each reach EVENTS and
+       THRESHOLD_SA in turn.
    * - INJECT against an install
      - INJECT cannot change while busy (ERROR). Bits 5:0 written before
        the COMMAND write apply to that install, and clear when it is

@@ -397,9 +397,30 @@ error on an installed SA sets EVENTS bit 1 and records the SA in ERROR_SA.
 A frame on an SA that is not installed is killed without an event. A
 delay-buffer parity error sets EVENTS bit 2, on a lookup-killed frame too.
 
-When a frame that is not lookup-killed uses a PN equal to the threshold
-(loaded by command op 4), EVENTS bit 0 is set and the SA is recorded in
-THRESHOLD_SA.
+The threshold event tells software that an SA must be rekeyed before its
+PN runs out. Command op 4 loads the threshold T. From release 1.1, a frame
+that is not lookup-killed raises the event when T is not 0 and the frame's
+PN equals T, or is above T with its low 16 bits all 0 (a reminder PN). The
+event sets EVENTS bit 0 and records the frame's SA in THRESHOLD_SA. A late
+ingress error or a delay-buffer parity error does not stop it, because the
+frame uses its PN.
+
+An SA whose PN crosses T is reported at T. An SA that is already past T,
+because it was installed with a first PN above T or because T was loaded
+below its PN, is reported within 65,536 of its frames. From then on the SA
+is reported again every 65,536 PNs, until it is installed again with a PN
+below T or T is loaded above its PN. Each SA therefore raises at most one
+event in 65,536 of its frames, and in the long run the port raises at most
+one in 65,536 protected frames, however many SAs are past T. A threshold of
+0, the reset value, raises no event, and loading 0 stops the reminders. A
+plain PN >= T was not taken, because every frame of an SA past T would set
+the bit again about ten ``hclk`` cycles after software clears it, and the
+interrupt would never settle (design review, finding T1).
+
+Release 1.0 raises the event only for a PN equal to T, and therefore also
+for PN 0 while the threshold is 0. An SA that is past T when T is loaded, or
+that is installed above it, raises nothing, and once its PN reaches
+2^64 - 1 its frames are lookup-killed without an event.
 
 
 Memories and parity
@@ -639,7 +660,10 @@ Crossings are limited to the following.
        when it sees the acknowledge
    * - events (threshold, lookup parity, buffer parity)
      - one toggle each through a four-stage synchronizer, SA index held in
-       core flip-flops from the event on
+       core flip-flops from the event on. Threshold events of consecutive
+       protected frames come 28 cycles (about 10 ``hclk`` cycles) apart at
+       the least, and each toggle reaches EVENTS and THRESHOLD_SA before
+       the next.
    * - each domain's reset level to the other
      - two-stage synchronizer (the core reset level is registered on
        ``clk`` first)
