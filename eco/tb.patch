@@ -13,7 +13,7 @@ index 44bd745..08466cd 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/gen/generate.py b/tb/gen/generate.py
-index 9bddb53..cb64b48 100644
+index 9bddb53..2d57f19 100644
 --- a/tb/gen/generate.py
 +++ b/tb/gen/generate.py
 @@ -6,8 +6,8 @@ import tempfile
@@ -27,7 +27,7 @@ index 9bddb53..cb64b48 100644
                        THRESHOLD_HI, THRESHOLD_LO, THRESHOLD_SA, ERROR_SA, PN_LO, PN_HI, FIRST_START,
                        LINE_BYTE_CYCLES, Association, Run, msec)
  
-@@ -704,6 +704,175 @@ def run_random(seed):
+@@ -704,6 +704,186 @@ def run_random(seed):
      return run
  
  
@@ -145,6 +145,17 @@ index 9bddb53..cb64b48 100644
 +    irq_never_seen(run)
 +    check_events(run)
 +
++    # a PN past the threshold with one of its low 16 bits set is no reminder
++    run.case("one low bit")
++    for bit in range(16):
++        run.install(41 + bit, Association(run.rng, pn=reminder(30 + bit) + (1 << bit)))
++    run.traffic_after_ahb()
++    run.op(IRQ_SEEN_CLEAR)
++    for bit in range(16):
++        run.frame(24, index=41 + bit)
++    irq_never_seen(run)
++    check_events(run)
++
 +    # the handler clears EVENTS bit 0 while the SA goes on sending
 +    run.case("handler")
 +    run.install(30, Association(run.rng, pn=reminder(20) - 2))
@@ -203,7 +214,7 @@ index 9bddb53..cb64b48 100644
  RUNS = {
      "vectors": run_vectors,
      "workload": run_workload,
-@@ -714,6 +883,7 @@ RUNS = {
+@@ -714,6 +894,7 @@ RUNS = {
      "bypass": run_bypass,
      "random_1": lambda: run_random(1),
      "random_2": lambda: run_random(2),
