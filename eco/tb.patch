@@ -13,10 +13,14 @@ index 44bd745..08466cd 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/gen/generate.py b/tb/gen/generate.py
-index 9bddb53..2d57f19 100644
+index 9bddb53..9048bf9 100644
 --- a/tb/gen/generate.py
 +++ b/tb/gen/generate.py
-@@ -6,8 +6,8 @@ import tempfile
+@@ -3,11 +3,12 @@ import argparse
+ import filecmp
+ import sys
+ import tempfile
++from dataclasses import replace
  from pathlib import Path
  
  from stimulus import (ATTR, CONFIG, EITHER, ERROR, EVENT_BUFFER, EVENT_LOST, EVENT_PARITY, EVENT_THRESHOLD, EVENTS,
@@ -27,7 +31,7 @@ index 9bddb53..2d57f19 100644
                        THRESHOLD_HI, THRESHOLD_LO, THRESHOLD_SA, ERROR_SA, PN_LO, PN_HI, FIRST_START,
                        LINE_BYTE_CYCLES, Association, Run, msec)
  
-@@ -704,6 +704,186 @@ def run_random(seed):
+@@ -704,6 +705,189 @@ def run_random(seed):
      return run
  
  
@@ -158,7 +162,8 @@ index 9bddb53..2d57f19 100644
 +
 +    # the handler clears EVENTS bit 0 while the SA goes on sending
 +    run.case("handler")
-+    run.install(30, Association(run.rng, pn=reminder(20) - 2))
++    handled = Association(run.rng, pn=reminder(20) - 2)
++    run.install(30, handled)
 +    start = run.traffic_after_ahb(margin=20)
 +    run.wait_cycle(start - 10)
 +    for number in range(12):
@@ -171,9 +176,11 @@ index 9bddb53..2d57f19 100644
 +    check_events(run, clear=False)
 +    run.read_pn(30)
 +
-+    # an install just below the next reminder stands for the 65,523 frames up to it
++    # the same SA installed again just below its next reminder stands for
++    # the 65,523 frames up to it
 +    run.case("next reminder")
-+    run.install(30, Association(run.rng, pn=reminder(21) - 3))
++    handled.sa = replace(handled.sa, next_pn=reminder(21) - 3)
++    run.install(30, handled)
 +    run.traffic_after_ahb()
 +    run.op(IRQ_SEEN_CLEAR)
 +    for _ in range(3):
@@ -214,7 +221,7 @@ index 9bddb53..2d57f19 100644
  RUNS = {
      "vectors": run_vectors,
      "workload": run_workload,
-@@ -714,6 +894,7 @@ RUNS = {
+@@ -714,6 +898,7 @@ RUNS = {
      "bypass": run_bypass,
      "random_1": lambda: run_random(1),
      "random_2": lambda: run_random(2),
