@@ -13,7 +13,7 @@ index 44bd745..08466cd 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/gen/generate.py b/tb/gen/generate.py
-index 9bddb53..9048bf9 100644
+index 9bddb53..7f57b60 100644
 --- a/tb/gen/generate.py
 +++ b/tb/gen/generate.py
 @@ -3,11 +3,12 @@ import argparse
@@ -42,10 +42,10 @@ index 9bddb53..9048bf9 100644
 +THRESHOLD = 0x12_3456_789A
 +FIRST_REMINDER = (THRESHOLD | (REMINDER - 1)) + 1
 +
-+# A frame's event is in EVENTS from about t0 + 17, and the clear must land
-+# before the next frame's event 28 cycles later. Reads at t0 + 18 to t0 + 32
-+# pass at every hclk phase, so they start in the middle.
-+EVENT_READ = 25
++# A handler started at t0 + 20 or earlier can come before the frame's event,
++# and one started at t0 + 35 or later clears the next frame's event as well.
++# Starts from t0 + 21 to t0 + 34 pass at every hclk phase.
++EVENT_READ = 27
 +
 +
 +def reminder(number):
