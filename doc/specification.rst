@@ -409,13 +409,14 @@ An SA whose PN crosses T is reported at T. An SA that is already past T,
 because it was installed with a first PN above T or because T was loaded
 below its PN, is reported within 65,536 of its frames. From then on the SA
 is reported again every 65,536 PNs, until it is installed again with a PN
-below T or T is loaded above its PN. Each SA therefore raises at most one
-event in 65,536 of its frames, and in the long run the port raises at most
-one in 65,536 protected frames, however many SAs are past T. A threshold of
-0, the reset value, raises no event, and loading 0 stops the reminders. A
-plain PN >= T was not taken, because every frame of an SA past T would set
-the bit again about ten ``hclk`` cycles after software clears it, and the
-interrupt would never settle (design review, finding T1).
+below T or T is loaded above its PN. Apart from its event at T, each SA
+therefore raises at most one event in 65,536 of its frames, and in the long
+run the port raises at most one in 65,536 protected frames, however many
+SAs are past T. A threshold of 0, the reset value, raises no event, and
+loading 0 stops the reminders. A plain PN >= T was not taken, because
+every frame of an SA past T would set the bit again about ten ``hclk``
+cycles after software clears it, and the interrupt would never settle
+(design review, finding T1).
 
 Release 1.0 raises the event only for a PN equal to T, and therefore also
 for PN 0 while the threshold is 0. An SA that is past T when T is loaded, or
