@@ -60,8 +60,9 @@ In the burst and the handler case the handler starts 27 cycles after each
 start beat, first looking at ``ahb_irq`` and then reading. With the
 vectors copied under the seeds' names, the run passed with starts from 21
 to 34 cycles at all eight ``hclk`` phases of the bench (``+seed=0`` to
-``+seed=7``). A start at 20 cycles came before the event at some phases,
-and one at 35 cycles cleared the next frame's event at two of them.
+``+seed=7``). A start at 20 cycles came before the event at each of the
+three phases tried, and one at 35 cycles cleared the next frame's event at
+two of the eight.
 
 
 Runs
@@ -75,8 +76,9 @@ repository's rtl/, the RTL frozen at 6d55ac1 (``signoff run ... --only
 design,bench -j 4``). threshold-eco is ``signoff run
 signoff/msec_tx_eco.toml --only lock,design,bench,coverage,mutants -j 4``.
 
-The first failing lines on release 1.0's RTL (run threshold-release) are
-these. The bench prints 40 of its 75 errors.
+These lines come from the log of run threshold-release on release 1.0's
+RTL, the first failing line of each of its first two cases among them. The
+bench prints 40 of its 75 errors.
 
 .. code-block:: text
 
@@ -90,10 +92,9 @@ these. The bench prints 40 of its 75 errors.
            fail run/test=threshold: BENCH FAIL, after: run build/eco/src/tb/vectors/threshold: 95 frames expected, L = 30
 
 The printed errors fall in the cases threshold 0 (3), installed above (4),
-reminder below (3, THRESHOLD_SA still holding SA 5 where the model
-has SA 6), last reminder
-(5), loaded below (8), on a reminder (1) and burst (16). The other nine runs
-pass on release 1.0's RTL. On the patched RTL (run threshold-eco):
+reminder below (3, THRESHOLD_SA still holding SA 5 where the model has
+SA 6), last reminder (5), loaded below (8), on a reminder (1) and burst
+(16). The other nine runs pass on release 1.0's RTL. On the patched RTL (run threshold-eco):
 
 .. code-block:: text
 
