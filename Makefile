@@ -1,9 +1,16 @@
 FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds lef liberty views integration loop-exceptions loop-exceptions-negative
 
-.PHONY: $(FLOW_TARGETS) clean ci ci-unit ci-function ci-place ci-early ci-check signoff signoff-run signoff-checks excerpts
+# release 1.1, an ECO on release 1.0's final database
+ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-undriven-negative
+
+.PHONY: $(FLOW_TARGETS) $(ECO_TARGETS) clean ci ci-unit ci-function ci-eco ci-place ci-early ci-check \
+	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release excerpts digests
 
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/Makefile $@
+
+$(ECO_TARGETS):
+	$(MAKE) -f eco/Makefile $@
 
 clean:
 	$(MAKE) -f flow/Makefile clean
@@ -14,9 +21,9 @@ clean:
 CI_OUT = build/ci
 
 ci: ci-unit
-	$(MAKE) -j 2 ci-function ci-place
+	$(MAKE) -j 3 ci-function ci-eco ci-place
 	$(MAKE) ci-early ci-check
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-unit:
 	python3 -m model.msec --selftest
@@ -28,6 +35,13 @@ ci-unit:
 
 ci-function:
 	signoff run signoff/msec_tx.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function
+
+# the ECO's patched copy: its model and model tests, its synthesis guard,
+# which must stop on an undriven net, and its bench, coverage and mutants
+ci-eco: eco-undriven-negative
+	cd build/eco/src && python3 -m model.msec --selftest
+	cd build/eco/src && python3 -m unittest discover -s tests/model
+	signoff run signoff/msec_tx_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/eco_function
 
 # global placement is routability-driven only here, to keep CI short; the
 # check uses the same settings, so it finds every stage up to date
@@ -42,17 +56,35 @@ ci-early:
 ci-check:
 	$(MAKE) -f flow/Makefile report $(CI_FLOW)
 
-# every stage to GDS and the hand-off views, the whole sign-off run, then the
-# block's own checks and the integration figures; all parts run, and make
-# fails where one fails
+# release 1.0 through every stage to GDS and the hand-off views, then its
+# sign-off run, own checks and integration figures beside the ECO and the
+# same for release 1.1; all parts run, and make fails where one fails
 signoff: views
-	$(MAKE) signoff-run signoff-checks integration -k
+	$(MAKE) -k -j 2 signoff-release signoff-eco
+
+signoff-release:
+	$(MAKE) -k signoff-run signoff-checks integration
 
 signoff-run:
 	signoff run signoff/msec_tx.toml -j 8
 
 signoff-checks:
 	$(MAKE) -C signoff/checks all
+
+signoff-eco: eco-views
+	$(MAKE) -k eco-signoff-run eco-signoff-checks eco-integration
+
+eco-signoff-run:
+	signoff run signoff/msec_tx_eco.toml -j 8
+
+ECO_CHECKS = CHECKS_FLOW=build/eco/flow CHECKS_DESIGN=build/eco/design.json CHECKS_WORK=build/eco/checks
+eco-signoff-checks:
+	$(ECO_CHECKS) $(MAKE) -C signoff/checks all ODB=build/eco/flow/final.odb
+
+# the release bars on both blocks, each in a folder of its own
+release:
+	signoff run signoff/msec_tx.toml --release -j 8 --out build/release/msec_tx
+	signoff run signoff/msec_tx_eco.toml --release -j 8 --out build/release/msec_tx_eco
 
 # the excerpts that runs/ keeps from a whole sign-off run: the worst path of
 # each mode, corner and check, the GHASH accumulate loop after routing and
@@ -69,3 +101,17 @@ excerpts:
 	  grep -E "^(error evidence|BENCH)" "build/signoff/msec_tx/bench/run.test=errors.log"; } > runs/bench_errors.txt
 	test $$(grep -c "^error evidence" runs/bench_errors.txt) -eq 2
 	test $$(grep -c "^latency," runs/bench_workload.txt) -ge 2
+
+# digest of a DEF written from each stage's database, to compare two builds
+# or two runs of one stage
+DIGEST_STAGES = floorplan pdn scan global_place place cts_tree cts global_route detail_route route eco final
+DIGEST_DIR ?= build/flow
+digests:
+	@rm -f $(DIGEST_DIR)/digests.txt
+	@for stage in $(DIGEST_STAGES); do \
+		test -f $(DIGEST_DIR)/$$stage.odb || continue; \
+		DIGEST_ODB=$(DIGEST_DIR)/$$stage.odb DIGEST_DEF=$(DIGEST_DIR)/digest.def openroad -no_init -exit -threads 1 flow/digest.tcl \
+			> $(DIGEST_DIR)/digest.log 2>&1 || { cat $(DIGEST_DIR)/digest.log; exit 1; }; \
+		echo "$$stage $$(sha256sum < $(DIGEST_DIR)/digest.def | cut -c1-64)" >> $(DIGEST_DIR)/digests.txt; \
+	done; rm -f $(DIGEST_DIR)/digest.def
+	@cat $(DIGEST_DIR)/digests.txt

@@ -7,7 +7,7 @@ ECO = build/eco
 ECO_SRC = $(ECO)/src
 ECO_OUT = $(ECO)/flow
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/synth.patch
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/Makefile tb/*.sv tb/gen/*.py tb/vectors/* tests/model/*.py)) \
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/Makefile tb/*.sv tb/gen/*.py tb/vectors/* tests/model/*.py tests/fixtures/*)) \
 	design.json flow/synth.tcl
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))) flow/clock_gate.v
 

@@ -9,7 +9,7 @@ import common
 NAME = "clock_slew"
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 # the back-end flow extracts the final layout with the kit's one rule set
-FINAL_SPEF = common.ROOT / "build/flow/final_ss.spef"
+FINAL_SPEF = common.FLOW / "final_ss.spef"
 MACROS = ["fakeram7_64x256", "fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 

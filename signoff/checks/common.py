@@ -7,12 +7,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "checks"
+# the flow folder, the design file and the work folder, which the ECO's
+# checks point at its own build
+FLOW = ROOT / os.environ.get("CHECKS_FLOW", "build/flow")
+DESIGN = ROOT / os.environ.get("CHECKS_DESIGN", "design.json")
+BUILD = ROOT / os.environ.get("CHECKS_WORK", "build/checks")
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 THREADS = 4
 
 # the back-end flow's final database, as the sign-off configuration names it
-FINAL_ODB = ROOT / "build" / "flow" / "final.odb"
+FINAL_ODB = FLOW / "final.odb"
 
 
 def fail(name, message):

@@ -154,7 +154,7 @@ def main():
 
     results = {}
     if arguments.target in ("rtl", "both"):
-        design = json.loads((common.ROOT / "design.json").read_text())
+        design = json.loads(common.DESIGN.read_text())
         sources = [common.ROOT / path for path in design["files"]]
         for path in sources:
             common.need_file(NAME, path)
