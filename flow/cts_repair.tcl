@@ -29,8 +29,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # early (RSZ-0064) on paths shared with the SRAM inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+# no optimize_mirroring: after a repair in the same session it flips
+# other cells on each run, so the stage would not repeat
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # nothing unclocked or unconstrained

@@ -47,8 +47,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+# no optimize_mirroring: after a repair in the same session it flips
+# other cells on each run, so the stage would not repeat
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # nothing unclocked or unconstrained
