@@ -1,7 +1,7 @@
 FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds lef liberty views integration loop-exceptions loop-exceptions-negative
 
 # release 1.1, an ECO on release 1.0's final database
-ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-undriven-negative
+ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-compare-views eco-undriven-negative
 
 .PHONY: $(FLOW_TARGETS) $(ECO_TARGETS) clean ci ci-unit ci-function ci-eco ci-place ci-early ci-check \
 	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release excerpts digests
@@ -72,7 +72,7 @@ signoff-checks:
 	$(MAKE) -C signoff/checks all
 
 signoff-eco: eco-views
-	$(MAKE) -k eco-signoff-run eco-signoff-checks eco-integration
+	$(MAKE) -k eco-signoff-run eco-signoff-checks eco-integration eco-compare-views
 
 eco-signoff-run:
 	signoff run signoff/msec_tx_eco.toml -j 8

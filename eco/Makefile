@@ -11,7 +11,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/Makefile
 	design.json flow/synth.tcl
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))) flow/clock_gate.v
 
-.PHONY: eco-src eco-synth eco-undriven-negative eco-layout eco-finish eco-views eco-integration
+.PHONY: eco-src eco-synth eco-undriven-negative eco-layout eco-finish eco-views eco-integration eco-compare-views
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_OUT)/synth.v
@@ -99,3 +99,18 @@ $(ECO_OUT)/integration_%.rpt: $(ECO_OUT)/final.odb $(ECO_OUT)/$(DESIGN).lef flow
 
 $(ECO_OUT)/integration.rpt: $(ECO_OUT)/integration_ss.rpt $(ECO_OUT)/integration_tt.rpt $(ECO_OUT)/integration_ff.rpt
 	cat $^ > $@
+
+# the ECO's views keep release 1.0's outline and pins; the comparison must
+# also fail on a copy of the ECO's LEF with one pin shape moved
+eco-compare-views: $(ECO_OUT)/compare_views.rpt
+
+$(ECO_OUT)/compare_views.rpt: $(OUT)/$(DESIGN).lef $(ECO_OUT)/$(DESIGN).lef eco/compare_views.py \
+	$(foreach corner,ss tt ff,$(OUT)/$(DESIGN)_$(corner).lib $(ECO_OUT)/$(DESIGN)_$(corner).lib)
+	python3 eco/compare_views.py --lef $(OUT)/$(DESIGN).lef $(ECO_OUT)/$(DESIGN).lef \
+		$(foreach corner,ss tt ff,--lib $(OUT)/$(DESIGN)_$(corner).lib $(ECO_OUT)/$(DESIGN)_$(corner).lib) > $@.new
+	sed '0,/RECT  /s/RECT  \([0-9]\)/RECT  9\1/' $(ECO_OUT)/$(DESIGN).lef > $(ECO_OUT)/moved_pin.lef
+	if python3 eco/compare_views.py --lef $(OUT)/$(DESIGN).lef $(ECO_OUT)/moved_pin.lef > $(ECO_OUT)/moved_pin.rpt; then \
+		echo "the comparison passed a LEF with a moved pin"; exit 1; fi
+	grep "differs: LEF pin" $(ECO_OUT)/moved_pin.rpt
+	mv $@.new $@
+	cat $@
