@@ -65,8 +65,16 @@ ECO_REGISTERS ?= u_sa_table.threshold_match
 $(ECO_OUT)/eco.sha256: $(OUT)/final.odb $(ECO_OUT)/synth.v FORCE
 	$(call eco_stamp,$(OUT)/final.odb $(OUT)/final_ss.spef $(ECO_OUT)/synth.v $(wildcard eco/*.tcl eco/*.py) $(FLOW_SDC) $(SIGNOFF_SDC) $(BACKEND_SETUP),$(ECO_REGISTERS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
+# then setup and hold of each mode, on the release and on the ECO's layout
+ECO_REPORT = OUT=$(ECO_OUT) $(OPENROAD) eco/report.tcl
+ECO_BEFORE = STAGE=before DATABASE=$(OUT)/final.odb PARASITICS=$(OUT)/final_ss.spef
+ECO_AFTER = STAGE=after DATABASE=$(ECO_OUT)/eco.odb PARASITICS=$(ECO_OUT)/eco.spef
 $(ECO_OUT)/eco.odb: $(ECO_OUT)/eco.sha256
 	$(call eco_run,OUT=$(ECO_OUT) RELEASE=$(OUT) ECO_REGISTERS="$(ECO_REGISTERS)" $(OPENROAD) eco/eco.tcl,eco)
+	$(call eco_run,$(ECO_BEFORE) MODE=func $(ECO_REPORT),report_before_func)
+	$(call eco_run,$(ECO_BEFORE) MODE=shift $(ECO_REPORT),report_before_shift)
+	$(call eco_run,$(ECO_AFTER) MODE=func $(ECO_REPORT),report_after_func)
+	$(call eco_run,$(ECO_AFTER) MODE=shift $(ECO_REPORT),report_after_shift)
 
 # database, netlists, parasitics and reports, as for release 1.0
 $(ECO_OUT)/final.sha256: $(ECO_OUT)/eco.odb FORCE
