@@ -538,7 +538,10 @@ close $file
 # runs again
 set route_seconds 0
 set released {}
-for {set round 1} {$round <= 4} {incr round} {
+# the first rounds stop early, since every round starts the router afresh;
+# the last runs to the router's own end
+set iterations 5
+for {set round 1} {$round <= 5} {incr round} {
     set file [open $out/eco_changed_nets.txt w]
     puts $file [join $changed_nets "\n"]
     close $file
@@ -548,7 +551,7 @@ for {set round 1} {$round <= 4} {incr round} {
         $out/eco_route_held.def $out/eco_route_held.guide
     file delete $out/eco_drc.rpt
     set start [clock seconds]
-    exec openroad -no_init -exit -threads $::env(THREADS) eco/route.tcl > $out/eco_route_$round.log 2>@1
+    exec env ROUTE_ITERATIONS=$iterations openroad -no_init -exit -threads $::env(THREADS) eco/route.tcl > $out/eco_route_$round.log 2>@1
     set route_seconds [expr {$route_seconds + [clock seconds] - $start}]
     if {![file exists $out/eco_drc.rpt]} {
         error "the router wrote no violation report"
@@ -574,6 +577,11 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     if {![llength $blocking]} {
+        if {$iterations ne ""} {
+            set iterations ""
+            puts "violations among the changed nets alone: the route runs again to the router's own end"
+            continue
+        }
         error "the router leaves $violations violations among the changed nets (see $out/eco_drc.rpt)"
     }
     foreach name $blocking {
@@ -676,7 +684,10 @@ if {![design_is_routed]} {
 }
 puts "detailed route: $route_seconds s for [llength $changed_nets] changed nets, $wired wired"
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# new fill gets a prefix of its own: under the default names the placer
+# searches past the release's fill for every free name and took over ten
+# minutes without ending
+filler_placement -prefix eco_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 check_supplies
