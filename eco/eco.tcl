@@ -194,13 +194,15 @@ foreach root $roots {
     }
     set iterm [[$block findInst $register] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
-        lappend dead [$iterm getNet]
+        lappend dead [[$iterm getNet] getName]
         $iterm disconnect
     }
     $iterm connect [dict get $new_nets $net]
 }
 
-# cells that drive nothing, swept back through the old cone until none is left
+# cells that drive nothing, swept back through the old cone until none is
+# left; nets are kept by name, since one can be reached twice and is gone
+# after the first
 proc net_loads {net} {
     set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -212,9 +214,9 @@ proc net_loads {net} {
 }
 set removed {}
 while {[llength $dead]} {
-    set net [lindex $dead 0]
+    set net [$block findNet [lindex $dead 0]]
     set dead [lrange $dead 1 end]
-    if {[net_loads $net] > 0} continue
+    if {$net eq "NULL" || [net_loads $net] > 0} continue
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -237,7 +239,7 @@ while {[llength $dead]} {
             lappend outputs $other
             incr live [net_loads $other]
         } else {
-            lappend inputs $other
+            lappend inputs [$other getName]
         }
     }
     if {$live > 0} continue
@@ -449,6 +451,13 @@ proc destroy_changed_wires {} {
 }
 
 legalize $new_insts $position
+
+# every cell and filler is where the counts say, as a guard on the edits
+set expected [expr {[dict size $cells_before] + [array size fill_before] - [llength $removed] - $fill_removed + [llength $new_insts]}]
+set found [llength [$block getInsts]]
+if {$found != $expected} {
+    error "the database holds $found instances after placement, the edits give $expected"
+}
 write_db $out/eco_placed.odb
 set changed_nets [destroy_changed_wires]
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
@@ -684,10 +693,16 @@ if {![design_is_routed]} {
 }
 puts "detailed route: $route_seconds s for [llength $changed_nets] changed nets, $wired wired"
 
-# new fill gets a prefix of its own: under the default names the placer
-# searches past the release's fill for every free name and took over ten
-# minutes without ending
-filler_placement -prefix eco_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+write_db $out/eco_routed.odb
+
+# the release's rows were full, so every gap is the ECO's and is filled
+# here; the placer's filler_placement does not see the fill in the rows
+# and fills them all again
+source eco/fill.tcl
+puts "[fill_gaps [row_gaps] eco_FILLER_] fillers placed in the gaps"
+if {[llength [row_gaps]]} {
+    error "rows have gaps left after the fill"
+}
 check_placement
 global_connect
 check_supplies

@@ -153,3 +153,33 @@ macros.
      - 0
      - 12,300
      - release-build
+   * - rebuild1
+     - f17486f
+     - clean build, stopped in routing once its clock tree differed from release-2's
+     - -21.0
+     - -30.3
+     - +12.9
+     - n/a
+     - n/a
+     - 12,340
+     - repeatable-build
+   * - rebuild2
+     - 31d219b (no optimize_mirroring)
+     - clean build through global route and repair; detailed route restarted
+     - -14.7
+     - -60.9
+     - +13.5
+     - 0
+     - n/a
+     - 12,431
+     - repeatable-build
+   * - eco-dev
+     - 4fc39a9 and later (ECO on signoff-3's database)
+     - release 1.1 ECO through cone transplant, placement and held-net route
+     - +113.8 at the new register, estimated
+     - n/a
+     - +53.8 at the new register, estimated
+     - n/a
+     - 0 after four rounds
+     - n/a
+     - threshold-eco

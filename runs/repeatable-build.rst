@@ -1,0 +1,109 @@
+Repeatable build
+================
+
+An ECO must patch the layout that was released, so ``make`` must give
+release 1.0's final database again from the same commit. It did not. A
+clean ``make signoff`` of commit 1a8e024 on another machine of the same
+kind reached release-2's figures through synthesis (85,940 cells),
+placement (+2.6 ps setup, +8.8 ps hold) and the clock tree (-21.0 ps,
++12.9 ps), and then differed after global route and repair (+2.9 ps and
++15.0 ps against +16.8 ps and +15.0 ps) and after detailed routing (-1.8 ps
+and +7.4 ps against +3.0 ps and +6.8 ps). Its ECO then repaired 232
+setup endpoints where signoff-3 rerouted two nets.
+
+Method
+------
+
+``make digests`` writes a DEF from each stage's database with
+flow/digest.tcl and records its SHA-256. A stage is run twice from one
+input database, at eight threads, and the digests of the outputs are
+compared. Probe scripts that are copies of a stage script with a digest
+after each command located the command that varies. All runs below were
+made on this machine, an AMD EPYC virtual machine with 15 cores; none was
+made on a second machine.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - stage or command
+     - runs from one input
+     - result
+   * - synthesis to the clock tree's build (synth.v, floorplan, pdn, scan,
+       global_place, place, cts_tree)
+     - release-2 (commit 7fd54c1) and rebuild1, a clean build of f17486f
+       with the same flow inputs
+     - byte-identical files
+   * - clock-tree repair (cts.odb)
+     - release-2 and rebuild1
+     - same figures (-21.0 ps, +12.9 ps, 99,577 cells), different
+       databases: five hold buffers (hold18306, hold22158, hold22566,
+       hold22761, hold22913) have the other orientation
+   * - clock-tree repair, with a digest after each command
+     - three runs from release-2's cts_tree.odb (e, f, g)
+     - equal after repair_timing and after detailed_placement, three
+       different databases after optimize_mirroring (36,546, 36,543 and
+       36,546 cells mirrored)
+   * - optimize_mirroring alone on cts_tree.odb read from disk
+     - six runs
+     - equal
+   * - global route and repair (global_route.odb)
+     - four runs from release-2's cts.odb: two at eight threads (a, b), one
+       with only 12 processors visible (c), one with the C library's FMA
+       and AVX2 code paths masked (d)
+     - equal at every command, and equal to release-2's global_route.odb
+   * - detailed routing (detail_route.odb)
+     - one run from release-2's global_route.odb (h), against release-2
+     - not known: the run was stopped at its second iteration to free
+       memory for the clean build below
+
+The clock-tree repair stage does not repeat on one machine. Its repair and
+legalization repeat; optimize_mirroring, run in the session that made the
+repair, flips a different set of cells on each run. The same command on a
+database read from disk repeated in six runs, which suggests that the
+order in which it visits cells depends on state that the repair leaves in
+memory; the tool's source was not read to confirm it. The flips change pin positions of
+a few hold buffers, which changes pin access and every later stage, while
+the clock-tree figures stay the same to 0.1 ps. This is what the clean
+build on the other machine showed, so nothing in these runs points to a
+difference between machines. The masked run (d) shows that the C
+library's code path for the machine's processor does not change the
+routing stage, and run c that the number of processors does not.
+
+The placement stage uses the same command after a repair in the same
+session. rebuild1 repeated release-2's placement, which shows only that
+it can repeat.
+
+Fix
+---
+
+optimize_mirroring is dropped from the placement and clock-tree stages
+(commit 31d219b). It shortened the half-perimeter wire length by 1.4% at
+placement and 1.5% after the clock tree (DPL-0023 in release-2's logs).
+This is the one change to release 1.0's scripts. Release 1.0's layout is
+from now on the one that this flow gives, and it is signed off again on a
+clean build (run record Release 1.1 build and sign-off).
+
+After the fix, run rebuild2 is a clean build of commit 31d219b. Its
+placement and clock-tree stages were run again from their own input
+databases (runs k for placement, i and j for the clock-tree repair) and
+gave byte-identical databases, so both stages now repeat on this machine.
+The clock tree moved with the fix (setup -18.4 ps, hold +14.6 ps after the
+tree's repair, against -21.0 ps and +12.9 ps), and global route and repair
+ended at -14.7 ps setup and +13.5 ps hold, against +16.8 ps and +15.0 ps
+in release-2. The kernel ended rebuild2's detailed route for lack of
+memory while another job ran beside it, and the rest of its routing stage
+was started again from its global-route database; its routed and signed
+off figures are not in this record.
+
+Not run
+-------
+
+No stage was run on a second machine, so repeatability across machines
+rests on the finding above and is not shown. The ECO and finishing stages
+were not run twice from one input in this record; a second clean build
+compares every stage's digest with the first (run record Release 1.1
+build and sign-off).

@@ -1,0 +1,98 @@
+Threshold ECO on the routed database
+====================================
+
+Release 1.1 changes one register's next state, ``u_sa_table.threshold_match``
+(run record Threshold event bench). The change is made on release 1.0's
+final database by ``make eco-layout``, which runs eco/eco.tcl after
+``make eco-synth`` has synthesized the patched RTL with the release's own
+synthesis script and the undriven-net guard.
+
+The stage
+---------
+
+eco/cone.py traces the register's fan-in cone in the patched netlist back
+to register outputs, macro outputs and ports, and stops on an unknown
+master, a missing driver, a constant or an empty cone. eco/eco.tcl then
+
+* copies the cone into the database under the prefix ``eco_``, each leaf
+  joined to the net at the same register's output pin (scan replacement
+  keeps the QN polarity, which the stage checks),
+* moves the register's data pin onto the new cone and sweeps back through
+  the old cone every cell that no longer drives a load,
+* takes out the fill in small windows around the new cells' targets (the
+  centroid of the pins they join), legalizes the new cells with every other
+  cell locked, and checks the instance count against the edits,
+* routes the changed nets in a scratch session from the DEF, in which
+  every other routed net is a special net that the router keeps; held nets
+  named in a remaining violation are released for the next round, and the
+  new wiring is copied back net by net (eco/hold.py, eco/route.tcl),
+* fills the gaps that the edits left with fillers of the neighbouring
+  cell's threshold flavour (eco/fill.tcl), extracts the layout and reports
+  setup and hold of each mode before and after (eco/report.tcl).
+
+A detailed route of the whole routed design takes every wire again: it
+was stopped at 60% of its first iteration after 8.5 minutes at 32 GB with
+715 violations, and release 1.0's own timing ECO took 59 minutes and
+32.3 GB that way. The held-net route touches no other wire.
+
+Development run on signoff-3's database
+---------------------------------------
+
+The stage was developed on the final database of run signoff-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - new cone
+     - 316 cells, 130 leaves, one register data pin
+   * - old cone removed
+     - 80 cells
+   * - fill taken out for placement
+     - 2,720 fillers
+   * - largest move of a new cell from its target
+     - 2.02 um
+   * - router rounds, violations left
+     - 36, 9, 2, 0 (3 held nets released)
+   * - nets wired by the router
+     - 611 (588 changed by the ECO, 23 released)
+   * - route time, memory
+     - 2,057 s in four rounds, 9.3 GB in the scratch session
+   * - setup at the register's data pin, SS
+     - +310.6 ps before (extracted), +113.8 ps after on global-route
+       estimates
+   * - hold at the register's data pin, FF
+     - +35.9 ps before (extracted), +53.8 ps after on global-route
+       estimates
+
+The release's worst slacks with the flow's constraints are +3.5 ps setup
+at SS and +6.7 ps hold at FF, so the new paths on these estimates take none
+of that margin. No repair was needed, so the stage's repair branch has not
+run.
+
+Faults found and fixed
+----------------------
+
+* The sweep kept the old cone's nets as database handles. A net reached
+  from two removed cells was destroyed at the first and read again at the
+  second, which corrupted the instance table: the placer's filler
+  placement then hung in its name lookup, and of 2,000 instances created
+  on the saved placement database only 1,999 could be found. The sweep now
+  keeps nets by name and looks each one up again, and the stage compares
+  the instance count with its edits after placement.
+* filler_placement on a database whose rows are already filled places a
+  second layer over the whole die, because it does not see the existing
+  fill. The stage fills only the gaps, with eco/fill.tcl, which was tried
+  on release 1.0's database with 6,330 fillers removed: it placed 6,330,
+  left no gap, and check_placement passed.
+
+Not run
+-------
+
+The stage has not yet run to its end with these fixes, so no ECO'd final
+database, views, ``signoff run`` of msec_tx_eco (frozen, equiv, rtl,
+timing, layout, decks) or own checks exist for it in this record. The
+old and new cones are listed by the stage in build/eco/flow/eco_cones.rpt
+when it completes.

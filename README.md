@@ -11,26 +11,45 @@ macros.
 
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.0.** `make signoff` rebuilt
-the block from a clean checkout of commit 7fd54c1, with an empty build
-folder and HOME, to GDS, the hand-off views, the whole `signoff run`, the
-own checks and the integration report (run release-2, 161 minutes). That
-run failed two checks: one port register's clock arrived 45.5 ps after the
-port registers' mean at SS against 44.45 ps (`clocks`), and the recorded
-figures had moved with the new synthesis (`record`). Commit fb0d2d9 added
-the ECO for that register. The same build folder then ran the ECO,
-finishing and view stages again (every earlier stage kept its input
-hashes), followed by `signoff run --record`, the own checks and the
-integration report (run signoff-3). The verdict is `SIGNOFF PASS msec_tx:
-28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, and scan_flush, xstate, layout_rules and clock_slew pass. Figures
-come from signoff-3 (run record Release build and sign-off). The `rtl` and
-`ir` checks, open before, pass.
+**Status: release 1.0 was signed off (SIGNOFF PASS, run signoff-3), but a
+clean build no longer gives its layout. Release 1.1, the threshold event
+change made as an ECO, is not signed off yet.**
+
+* Release 1.0: run signoff-3 gave `SIGNOFF PASS msec_tx: 28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own
+  checks passed (run record Release build and sign-off). Its layout came
+  from run release-2, a clean `make signoff` of commit 7fd54c1, followed by
+  the ECO round of commit fb0d2d9 in the same build folder. Every figure in
+  the table below comes from signoff-3.
+* A clean build does not repeat that layout. The clock-tree stage's
+  optimize_mirroring flipped a different set of cells on each run (run
+  record Repeatable build). A clean build of 1a8e024 on another machine
+  therefore routed differently, and so did one of f17486f here. Commit
+  31d219b drops the command from the placement and clock-tree stages. Both
+  stages now give byte-identical databases when run again from their
+  input. This is the one change to release 1.0's scripts. From now on,
+  release 1.0's layout is the one that this flow gives. It has not been
+  signed off yet: the clean build rebuild2 reached global route and repair
+  (setup -14.7 ps, hold +13.5 ps before detailed routing), and its routing
+  was restarted after the kernel ended it for lack of memory.
+* Release 1.1 raises the threshold event past the threshold as well as at
+  it (interface document, Registers). The RTL, model and bench changes are
+  patches in eco/, applied to a copy. The new bench run fails on release
+  1.0's RTL and passes on the patched RTL, and coverage and mutants hold
+  their bars (run record Threshold event bench). The ECO stage ran on
+  signoff-3's database through placement and a clean detailed route of the
+  changed nets (run record Threshold ECO on the routed database). Its first
+  full runs ended on two faults of the stage's own, both now fixed. No
+  ECO'd final database, views or `signoff run` of msec_tx_eco exist yet.
+  One clean `make signoff` of the release 1.1 commit, building and signing
+  off both blocks, followed by `make release`, is the open step.
 
 ## Targets and results
 
-Figures come from run signoff-3 (run record Release build and sign-off)
-unless the last column says otherwise.
+These are release 1.0's figures from run signoff-3 (run record Release
+build and sign-off), unless the last column says otherwise. A clean build
+of the current flow gives a different layout, whose figures are not in
+yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -87,6 +106,29 @@ scan chains, power and the static drop.
 
 ## Release notes
 
+### Release 1.1 (in progress)
+
+* Change: EVENTS bit 0 is set, and THRESHOLD_SA records the SA, for a frame
+  that is not lookup-killed whose PN equals a non-zero threshold, or lies
+  above it with its low 16 bits all 0. Release 1.0 reported only the PN
+  equal to the threshold, so an SA already past it when the threshold was
+  loaded, or installed above it, was never reported and ran on to a PN of
+  2^64 - 1, after which its frames are lookup-killed. A plain PN >= T was
+  rejected, because the level interrupt would never settle (design review,
+  finding T1). Software's handling is in the integration notes (Threshold
+  event).
+* Made as an ECO: release 1.0's RTL, model, bench and scripts stay as they
+  are, eco/ holds the patches and the ECO stage, and
+  signoff/msec_tx_eco.toml is the ECO's sign-off with a [frozen] table on
+  release 1.0's final database.
+* Latency: unchanged, 30 `clk` cycles for every frame.
+* Open: the ECO stage has not run to its end with its last fixes, so the
+  ECO's figures (cells added, removed and rerouted, slack before and
+  after) are the development run's, in the run record Threshold ECO on the
+  routed database. Neither block has a clean sign-off of this commit.
+
+### Release 1.0
+
 Release 1.0 is the commit that carries these notes. Its flow inputs are those of commit fb0d2d9,
 whose build (release-2 through its routed database, then the ECO round of
 signoff-3) gave every figure above; later commits change only documents,
@@ -115,7 +157,9 @@ outline at the freeze was 246.78 x 123.39 um, which the die-area goal
 keeps as its bound. The synthesis that keeps register arrays and state
 encodings as the RTL has them gives a smaller netlist and a die of
 245.70 x 122.85 um. A later change to rtl/ needs a reason from a report,
-a review or a failing test, recorded under runs/ with the change.
+a review or a failing test, recorded under runs/ with the change. After
+release, rtl/ stays as released: release 1.1's change is eco/rtl.patch,
+applied to a copy, with the bench run that fails without it as its reason.
 
 ## Open items
 
@@ -125,20 +169,29 @@ Nothing is on the pending list. These stand as written notes.
 |---|---|
 | surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
-| `--release` bars | started on the signoff-3 build; its verdict was not in when this README was written |
+| `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
+| clean build of the release 1.1 commit | not run: release 1.0's rebuilt layout and release 1.1's ECO still need one uninterrupted `make signoff` and `make release` |
+| repeatability between machines | every stage repeats on this machine after the fix; no stage was run on a second machine (run record Repeatable build) |
+| ECO stage | two faults of its own fixed, not yet run to its end (run record Threshold ECO on the routed database) |
+| held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff` for both configurations (release 1.1's on the patched copy, with its model tests and the undriven-net guard's negative case), the flow through placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement with scan stitching |
-| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the block's own checks; fails where one fails |
+| `make signoff` | release 1.0 through every stage to GDS and its views, then its whole `signoff run`, own checks and integration report beside release 1.1's ECO, views and the same checks; fails where one fails |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (one corner a session), final netlist, SPEF and the SDC of each mode, in build/flow/ |
 | `make integration` | clock insertion delay at SS, TT and FF, die, pins by edge and layer, supply pins and obstructions of the final database, in build/flow/integration.rpt |
 | `make -C signoff/checks negative` | each own check on a broken input, where it must fail |
 | `make loop-exceptions` | the slack of every GHASH loop pin with the func constraints and with their path exceptions dropped, in build/flow/ghash_loop_exceptions.rpt; fails if one moves (`make loop-exceptions-negative` must fail) |
 | `make excerpts RUN=name` | after a whole sign-off run and `make loop-exceptions`: runs/worst_paths.rpt, the loop reports, the bench lines of the exit criteria and runs/final.png |
+| `make eco-synth`, `make eco-layout` | release 1.1: the patched copy in build/eco/src and its synthesis with the undriven-net guard, then the ECO stage on release 1.0's final database, in build/eco/flow/ |
+| `make eco-views`, `make eco-compare-views` | the ECO's views, and their outline and pins compared with release 1.0's (a LEF with one pin moved must fail) |
+| `make eco-undriven-negative` | the guard on an RTL that reads a net nobody drives, where synthesis must stop |
+| `make release` | the release bars of both configurations |
+| `make digests` | a DEF digest of each stage's database, to compare two builds |
 | `make -C tests/unit` | unit benches of the AES unit, S-box, GHASH, CRC-32, control plane and data path |
 | `python3 -m model.msec --selftest` | the reference model against the IEEE 802.1AE XPN-256 vectors |
 
@@ -160,5 +213,6 @@ by `signoff run signoff/msec_tx.toml --record` (run signoff-3).
 | tests/ | unit benches, model tests, fixtures typed in from the standards |
 | constraints/ | SDC for the func and shift modes and for the flow's own repair |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
-| signoff/ | sign-off configuration, locked limits, pending list, own checks |
+| signoff/ | sign-off configurations of release 1.0 (msec_tx) and release 1.1 (msec_tx_eco), locked limits, pending list, own checks |
+| eco/ | release 1.1: patches to the RTL, model, bench and synthesis script, the ECO stage and its checks |
 | runs/ | table of runs and records of the runs that decided something |
