@@ -95,9 +95,10 @@ The clock tree moved with the fix (setup -18.4 ps, hold +14.6 ps after the
 tree's repair, against -21.0 ps and +12.9 ps), and global route and repair
 ended at -14.7 ps setup and +13.5 ps hold, against +16.8 ps and +15.0 ps
 in release-2. The kernel ended rebuild2's detailed route for lack of
-memory while another job ran beside it, and the rest of its routing stage
-was started again from its global-route database; its routed and signed
-off figures are not in this record.
+memory while another job ran beside it. The rest of its routing stage was
+started again from its global-route database and stopped in its second
+iteration, to give the memory to the ECO's development run. rebuild2 has
+no routed or signed-off figures.
 
 Not run
 -------

@@ -165,7 +165,7 @@ macros.
      - repeatable-build
    * - rebuild2
      - 31d219b (no optimize_mirroring)
-     - clean build through global route and repair; detailed route restarted
+     - clean build through global route and repair; detailed route not finished
      - -14.7
      - -60.9
      - +13.5

@@ -29,9 +29,10 @@ change made as an ECO, is not signed off yet.**
   stages now give byte-identical databases when run again from their
   input. This is the one change to release 1.0's scripts. From now on,
   release 1.0's layout is the one that this flow gives. It has not been
-  signed off yet: the clean build rebuild2 reached global route and repair
-  (setup -14.7 ps, hold +13.5 ps before detailed routing), and its routing
-  was restarted after the kernel ended it for lack of memory.
+  signed off yet. The clean build rebuild2 reached global route and repair
+  (setup -14.7 ps, hold +13.5 ps before detailed routing). The kernel then
+  ended its detailed route for lack of memory, and a restart was stopped to
+  free memory for the ECO's run.
 * Release 1.1 raises the threshold event past the threshold as well as at
   it (interface document, Registers). The RTL, model and bench changes are
   patches in eco/, applied to a copy. The new bench run fails on release
