@@ -88,6 +88,24 @@ Faults found and fixed
   on release 1.0's database with 6,330 fillers removed: it placed 6,330,
   left no gap, and check_placement passed.
 
+* The stage's last run (commit 14c63e8, on signoff-3's database) got
+  through the transplant, the sweep, placement and the held-net route (0
+  violations after four rounds, 611 nets, 3,042 s), and then stopped with
+  "705 rows have gaps left after the fill": eco/fill.tcl reported 2,126
+  fillers placed, but most of them were not in the database afterwards.
+  Instances created after the stage's placement are lost: of 2,000 test
+  instances created on the saved placement database, 1,999 could be
+  found, and of 38 fillers created on the saved routed database, 5. The
+  same test in copies of the stage cut short found all 2,000 after the
+  sweep and after the fill removal, and 1,999 after legalization, so the
+  loss follows the stage's detailed_placement. The same kinds of edit on
+  release 1.0's database in isolation (316 cells created, 80 cells and
+  their nets destroyed, 2,720 fillers destroyed, an incremental global
+  route opened, a detailed placement with every cell locked, the Liberty
+  loaded) lost no instance. The cause inside the placer was not found.
+  Placing the new cells into the gaps with the stage's own legalizer,
+  without detailed_placement, would avoid it; that has not been written.
+
 Not run
 -------
 
