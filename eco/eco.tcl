@@ -323,10 +323,8 @@ for {set pass 0} {$pass < 50} {incr pass} {
     }
 }
 
-# fill cells are ordinary cells to the detailed placer: locked, they block
-# every site, and left placed, they are legalized with the new cells and
-# fail. Only the fill around the targets is taken out, in windows that
-# widen until the new cells fit
+# only the fill around the targets is taken out, in windows that widen
+# until the new cells fit
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bin [expr {5 * $dbu}]
 foreach inst [$block getInsts] {
@@ -371,23 +369,14 @@ proc remove_fill {windows} {
     return $removed
 }
 
-# the given cells go to their targets and are legalized with every other
-# cell locked
+# the new cells go to the free stretches nearest their targets, after the
+# fill in windows around the targets is taken out; the windows widen until
+# every cell has a place
+source eco/fill.tcl
 proc legalize {insts targets} {
-    global block dbu row_height out
-    foreach inst $insts {
-        set moving($inst) 1
-    }
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![info exists moving($inst)]} {
-            $inst setPlacementStatus LOCKED
-            lappend unchanged $inst
-        }
-    }
+    global dbu row_height
     set margin [expr {$dbu / 2}]
-    set placed 0
-    while {!$placed && $margin <= 16 * $dbu} {
+    while {$margin <= 16 * $dbu} {
         set windows {}
         foreach inst $insts {
             lassign [dict get $targets $inst] x y
@@ -399,32 +388,17 @@ proc legalize {insts targets} {
         incr ::fill_removed $count
         puts "fill window [expr {double($margin) / $dbu}] um: $count fill cells removed"
         foreach inst $insts {
-            lassign [dict get $targets $inst] x y
-            set master [$inst getMaster]
-            $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus NONE
         }
-        set placed [expr {![catch {detailed_placement -report_file_name $out/eco_placement.rpt} message]}]
-        if {!$placed} {
-            puts "detailed placement failed ($message): the window widens"
-            set margin [expr {$margin * 2}]
+        set largest [place_in_gaps $insts $targets]
+        if {$largest >= 0} {
+            puts [format "%d cells placed, at most %.2f um from their targets" [llength $insts] [expr {$largest / $dbu}]]
+            return
         }
+        puts "a cell found no free stretch: the window widens"
+        set margin [expr {$margin * 2}]
     }
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
-    }
-    if {!$placed} {
-        error "the new cells found no legal place"
-    }
-    set displacement 0.0
-    foreach inst $insts {
-        lassign [dict get $targets $inst] x y
-        lassign [$inst getLocation] placed_x placed_y
-        set master [$inst getMaster]
-        set distance [expr {(abs($placed_x + [$master getWidth] / 2 - $x) + abs($placed_y + [$master getHeight] / 2 - $y)) / $dbu}]
-        set displacement [expr {max($displacement, $distance)}]
-    }
-    puts [format "%d cells placed, at most %.2f um from their targets" [llength $insts] $displacement]
+    error "the new cells found no legal place"
 }
 
 # the wires of every net whose pins changed go, so the router takes them
@@ -451,6 +425,7 @@ proc destroy_changed_wires {} {
 }
 
 legalize $new_insts $position
+check_placement -verbose
 
 # every cell and filler is where the counts say, as a guard on the edits
 set expected [expr {[dict size $cells_before] + [array size fill_before] - [llength $removed] - $fill_removed + [llength $new_insts]}]
@@ -698,7 +673,6 @@ write_db $out/eco_routed.odb
 # the release's rows were full, so every gap is the ECO's and is filled
 # here; the placer's filler_placement does not see the fill in the rows
 # and fills them all again
-source eco/fill.tcl
 puts "[fill_gaps [row_gaps] eco_FILLER_] fillers placed in the gaps"
 if {[llength [row_gaps]]} {
     error "rows have gaps left after the fill"

@@ -9,6 +9,7 @@ proc row_gaps {} {
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     set first [lindex [lsort -integer [dict keys $spans]] 0]
     foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set box [$inst getBBox]
         set name [[$inst getMaster] getName]
         set bottom [expr {$first + (([$box yMin] - $first) / $height) * $height}]
@@ -96,4 +97,85 @@ proc fill_gaps {gaps prefix} {
         }
     }
     return $count
+}
+
+# each cell to the free stretch of a row nearest its target (the cell's
+# centre), on the site grid, in the order given; the detailed placer is not
+# used, since instances created after it ran in the ECO's session were lost
+# from the database. Returns the largest move in database units, or -1
+# when a cell found no stretch within the rows searched
+proc place_in_gaps {insts targets {rows_searched 8}} {
+    set block [ord::get_db_block]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set free {}
+    foreach gap [row_gaps] {
+        lassign $gap bottom low high
+        dict lappend free $bottom [list $low $high]
+    }
+    set row_of {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_of [$box yMin] $row
+    }
+    set largest 0
+    foreach inst $insts {
+        lassign [dict get $targets $inst] target_x target_y
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        dict for {bottom stretches} $free {
+            set dy [expr {abs($bottom + $height / 2.0 - $target_y)}]
+            if {$dy > $rows_searched * $height} continue
+            foreach stretch $stretches {
+                lassign $stretch low high
+                if {$high - $low < $width} continue
+                set row ""
+                foreach candidate [dict get $row_of $bottom] {
+                    set box [$candidate getBBox]
+                    if {[$box xMin] <= $low && [$box xMax] >= $high} {
+                        set row $candidate
+                    }
+                }
+                if {$row eq ""} continue
+                set site [[$row getSite] getWidth]
+                set origin [[$row getBBox] xMin]
+                set x [expr {$target_x - $width / 2.0}]
+                set x [expr {max($low, min($high - $width, $x))}]
+                set x [expr {$origin + int(round(($x - $origin) / $site)) * $site}]
+                if {$x < $low} {
+                    incr x $site
+                }
+                if {$x + $width > $high} {
+                    incr x -$site
+                }
+                if {$x < $low} continue
+                set cost [expr {abs($x + $width / 2.0 - $target_x) + $dy}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $bottom $low $high $x $row]
+                }
+            }
+        }
+        if {$best eq ""} {
+            return -1
+        }
+        lassign $best cost bottom low high x row
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $bottom
+        $inst setPlacementStatus PLACED
+        set largest [expr {max($largest, $cost)}]
+        set stretches {}
+        foreach stretch [dict get $free $bottom] {
+            if {$stretch ne [list $low $high]} {
+                lappend stretches $stretch
+                continue
+            }
+            if {$x > $low} {
+                lappend stretches [list $low $x]
+            }
+            if {$x + $width < $high} {
+                lappend stretches [list [expr {$x + $width}] $high]
+            }
+        }
+        dict set free $bottom $stretches
+    }
+    return $largest
 }

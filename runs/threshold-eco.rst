@@ -20,8 +20,9 @@ master, a missing driver, a constant or an empty cone. eco/eco.tcl then
 * moves the register's data pin onto the new cone and sweeps back through
   the old cone every cell that no longer drives a load,
 * takes out the fill in small windows around the new cells' targets (the
-  centroid of the pins they join), legalizes the new cells with every other
-  cell locked, and checks the instance count against the edits,
+  centroid of the pins they join), places each new cell in the nearest free
+  stretch of a row on the site grid, leaving every other cell where it is,
+  and checks the instance count against the edits,
 * routes the changed nets in a scratch session from the DEF, in which
   every other routed net is a special net that the router keeps; held nets
   named in a remaining violation are released for the next round, and the
@@ -103,8 +104,12 @@ Faults found and fixed
   their nets destroyed, 2,720 fillers destroyed, an incremental global
   route opened, a detailed placement with every cell locked, the Liberty
   loaded) lost no instance. The cause inside the placer was not found.
-  Placing the new cells into the gaps with the stage's own legalizer,
-  without detailed_placement, would avoid it; that has not been written.
+  The stage now places the new cells itself (eco/fill.tcl): each goes, on
+  the site grid, to the free stretch of a row nearest its target, after
+  the fill in windows around the targets is taken out. In a copy of the
+  stage cut short after placement it placed the 316 cells at most 3.90 um
+  from their targets, check_placement passed, and all 2,000 test instances
+  created afterwards were found.
 
 Not run
 -------

@@ -40,10 +40,10 @@ change made as an ECO, is not signed off yet.**
   their bars (run record Threshold event bench). The ECO stage ran on
   signoff-3's database through placement and a clean detailed route of the
   changed nets (run record Threshold ECO on the routed database). Its full runs
-  ended on faults of the stage's own. Two are fixed. The last one stops the
-  stage at its fill, because instances created after its detailed
-  placement are lost from the database. No ECO'd final database, views or
-  `signoff run` of msec_tx_eco exist yet.
+  ended on faults of the stage's own. All three are fixed. In the last one,
+  instances created after the stage's detailed placement were lost from
+  the database, so the stage now places the new cells itself. No ECO'd
+  final database, views or `signoff run` of msec_tx_eco exist yet.
   One clean `make signoff` of the release 1.1 commit, building and signing
   off both blocks, followed by `make release`, is the open step.
 
@@ -175,7 +175,7 @@ Nothing is on the pending list. These stand as written notes.
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
 | clean build of the release 1.1 commit | not run: release 1.0's rebuilt layout and release 1.1's ECO still need one uninterrupted `make signoff` and `make release` |
 | repeatability between machines | every stage repeats on this machine after the fix; no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | stops at its fill: instances created after its detailed_placement are lost from the database, so the ECO has no final database yet; two earlier faults of its own are fixed (run record Threshold ECO on the routed database) |
+| ECO stage | its runs ended on three faults of its own, now fixed (the last: instances created after its detailed_placement were lost, so it now places the new cells itself); it has not yet run to its end, so the ECO has no final database (run record Threshold ECO on the routed database) |
 | held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
 
 ## Using the repository
