@@ -183,3 +183,13 @@ macros.
      - 0 after four rounds
      - n/a
      - threshold-eco
+   * - eco-dev-4
+     - e6b7e2e (ECO on signoff-3's database)
+     - release 1.1 ECO stage to its end, flow's extraction
+     - +5.0
+     - 0
+     - +7.7
+     - n/a
+     - 0 after four rounds
+     - 12,414
+     - threshold-eco

@@ -111,11 +111,56 @@ Faults found and fixed
   from their targets, check_placement passed, and all 2,000 test instances
   created afterwards were found.
 
+Run to its end
+--------------
+
+With all three fixes the stage ran to its end on signoff-3's database
+(run eco-dev-4, commit e6b7e2e, 8 threads, 41 minutes to eco.odb and 10
+more for the four reports). Figures are the flow's own extraction, with
+the sign-off SDC of each mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (signoff-3)
+     - after the ECO
+   * - func setup WNS at SS
+     - +3.5 ps
+     - +5.0 ps
+   * - func hold worst at FF
+     - +7.5 ps
+     - +7.7 ps
+   * - shift setup WNS at SS
+     - +4,103.1 ps
+     - +4,101.4 ps
+   * - shift hold worst at FF
+     - +4.9 ps
+     - +5.3 ps
+   * - threshold_match data pin, setup at SS (func)
+     - +310.6 ps
+     - +101.0 ps
+   * - threshold_match data pin, hold at FF (func)
+     - +38.9 ps
+     - +48.0 ps
+
+The stage's own counts: 316 cells added, 80 removed, none resized or
+moved, 2,720 fillers taken out and 2,135 placed, 615 nets rerouted
+(routing 2,176 s in four rounds with 62, 4, 7 and 0 violations left). The
+new cells were placed at most 3.90 um from their targets, and no repair
+was needed. The 80 removed cells are all gates of the synthesized netlist
+(names ``_156649_`` and the like), listed with the 316 new ones in
+build/eco/flow/eco_cones.rpt. The new compare's worst setup path at SS
+has 101.0 ps of slack, so the ECO's paths take none of the release's
+margin.
+
 Not run
 -------
 
-The stage has not yet run to its end with these fixes, so no ECO'd final
-database, views, ``signoff run`` of msec_tx_eco (frozen, equiv, rtl,
-timing, layout, decks) or own checks exist for it in this record. The
-old and new cones are listed by the stage in build/eco/flow/eco_cones.rpt
-when it completes.
+Finishing, views, the views comparison, ``signoff run`` of msec_tx_eco
+(frozen, equiv, rtl, timing, layout, decks) and the own checks have not
+run on the ECO'd database, and the run above is on signoff-3's database,
+not on the one that the repeatable flow gives. signoff/msec_tx_eco.toml
+does not yet list the removed cells under [frozen] except, nor goals on
+the frozen figures.

@@ -42,8 +42,10 @@ change made as an ECO, is not signed off yet.**
   changed nets (run record Threshold ECO on the routed database). Its full runs
   ended on faults of the stage's own. All three are fixed. In the last one,
   instances created after the stage's detailed placement were lost from
-  the database, so the stage now places the new cells itself. No ECO'd
-  final database, views or `signoff run` of msec_tx_eco exist yet.
+  the database, so the stage now places the new cells itself. The stage
+  then ran to its end: 316 cells added, 80 removed, 615 nets rerouted, and
+  setup at SS went from +3.5 to +5.0 ps on the flow's extraction. The
+  ECO's finishing, views and `signoff run` of msec_tx_eco have not run.
   One clean `make signoff` of the release 1.1 commit, building and signing
   off both blocks, followed by `make release`, is the open step.
 
@@ -175,7 +177,8 @@ Nothing is on the pending list. These stand as written notes.
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
 | clean build of the release 1.1 commit | not run: release 1.0's rebuilt layout and release 1.1's ECO still need one uninterrupted `make signoff` and `make release` |
 | repeatability between machines | every stage repeats on this machine after the fix; no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | its runs ended on three faults of its own, now fixed (the last: instances created after its detailed_placement were lost, so it now places the new cells itself); it has not yet run to its end, so the ECO has no final database (run record Threshold ECO on the routed database) |
+| ECO stage | ran to its end on signoff-3's database after three faults of its own were fixed: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS, hold +7.5 to +7.7 ps at FF on the flow's extraction; finishing, views and the ECO's `signoff run` have not run (run record Threshold ECO on the routed database) |
+| [frozen] except and goals | the 80 removed cells and goals on the frozen figures are not yet in signoff/msec_tx_eco.toml |
 | held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
 
 ## Using the repository
