@@ -155,12 +155,21 @@ build/eco/flow/eco_cones.rpt. The new compare's worst setup path at SS
 has 101.0 ps of slack, so the ECO's paths take none of the release's
 margin.
 
+The finishing stage (flow/finish.tcl with the ECO's folder) then wrote
+the final database, and ``signoff run signoff/msec_tx_eco.toml --only
+frozen`` against signoff-3's final database gave ``FAIL frozen 5 of 6
+items passed``: ports, pins, pin order, outline and clock tree are
+unchanged, and placement fails only on ``80 changes: _156649_ (removed),
+_156650_ (removed) ... and 75 more``, the old cone's cells, which
+[frozen] except is to list. No start cell moved, and the fill taken out
+and put back is not counted.
+
 Not run
 -------
 
-Finishing, views, the views comparison, ``signoff run`` of msec_tx_eco
-(frozen, equiv, rtl, timing, layout, decks) and the own checks have not
-run on the ECO'd database, and the run above is on signoff-3's database,
+Views, the views comparison, the rest of ``signoff run`` of msec_tx_eco
+(equiv, rtl, timing, layout, decks) and the own checks have not run on
+the ECO'd database, and the run above is on signoff-3's database,
 not on the one that the repeatable flow gives. signoff/msec_tx_eco.toml
 does not yet list the removed cells under [frozen] except, nor goals on
 the frozen figures.

@@ -44,8 +44,10 @@ change made as an ECO, is not signed off yet.**
   instances created after the stage's detailed placement were lost from
   the database, so the stage now places the new cells itself. The stage
   then ran to its end: 316 cells added, 80 removed, 615 nets rerouted, and
-  setup at SS went from +3.5 to +5.0 ps on the flow's extraction. The
-  ECO's finishing, views and `signoff run` of msec_tx_eco have not run.
+  setup at SS went from +3.5 to +5.0 ps on the flow's extraction. Its
+  frozen check fails only on the 80 removed cells, which [frozen] except
+  is to list. The ECO's views and the rest of `signoff run` of msec_tx_eco
+  have not run.
   One clean `make signoff` of the release 1.1 commit, building and signing
   off both blocks, followed by `make release`, is the open step.
 
@@ -177,7 +179,7 @@ Nothing is on the pending list. These stand as written notes.
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
 | clean build of the release 1.1 commit | not run: release 1.0's rebuilt layout and release 1.1's ECO still need one uninterrupted `make signoff` and `make release` |
 | repeatability between machines | every stage repeats on this machine after the fix; no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | ran to its end on signoff-3's database after three faults of its own were fixed: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS, hold +7.5 to +7.7 ps at FF on the flow's extraction; finishing, views and the ECO's `signoff run` have not run (run record Threshold ECO on the routed database) |
+| ECO stage | ran to its end on signoff-3's database after three faults of its own were fixed: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS, hold +7.5 to +7.7 ps at FF on the flow's extraction; the ECO's frozen check passes ports, pins, pin order, outline and clock tree and fails placement only on the 80 removed cells; views and the rest of its `signoff run` have not run (run record Threshold ECO on the routed database) |
 | [frozen] except and goals | the 80 removed cells and goals on the frozen figures are not yet in signoff/msec_tx_eco.toml |
 | held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
 
