@@ -4,7 +4,7 @@ FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds le
 ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-compare-views eco-undriven-negative
 
 .PHONY: $(FLOW_TARGETS) $(ECO_TARGETS) clean ci ci-unit ci-function ci-eco ci-place ci-early ci-check \
-	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release excerpts digests
+	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release release-msec_tx release-msec_tx_eco excerpts digests
 
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/Makefile $@
@@ -66,7 +66,7 @@ signoff-release:
 	$(MAKE) -k signoff-run signoff-checks integration
 
 signoff-run:
-	signoff run signoff/msec_tx.toml -j 8
+	signoff run signoff/msec_tx.toml -j 8 --record
 
 signoff-checks:
 	$(MAKE) -C signoff/checks all
@@ -75,7 +75,7 @@ signoff-eco: eco-views
 	$(MAKE) -k eco-signoff-run eco-signoff-checks eco-integration eco-compare-views
 
 eco-signoff-run:
-	signoff run signoff/msec_tx_eco.toml -j 8
+	signoff run signoff/msec_tx_eco.toml -j 8 --record
 
 ECO_CHECKS = CHECKS_FLOW=build/eco/flow CHECKS_DESIGN=build/eco/design.json CHECKS_WORK=build/eco/checks
 eco-signoff-checks:
@@ -83,8 +83,10 @@ eco-signoff-checks:
 
 # the release bars on both blocks, each in a folder of its own
 release:
-	signoff run signoff/msec_tx.toml --release -j 8 --out build/release/msec_tx
-	signoff run signoff/msec_tx_eco.toml --release -j 8 --out build/release/msec_tx_eco
+	$(MAKE) -k -j 2 release-msec_tx release-msec_tx_eco
+
+release-msec_tx release-msec_tx_eco: release-%:
+	signoff run signoff/$*.toml --release -j 8 --out build/release/$*
 
 # the excerpts that runs/ keeps from a whole sign-off run: the worst path of
 # each mode, corner and check, the GHASH accumulate loop after routing and

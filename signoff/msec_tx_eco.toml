@@ -13,6 +13,50 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# the 80 synthesized gates of release 1.0's threshold compare (PN equal to
+# the threshold), the old cone of u_sa_table.threshold_match: the ECO stage
+# sweeps them when the new compare takes the register's D pin, as its cone
+# report lists; no other start cell is removed, moved or resized
+except = [
+    "_156649_", "_156650_", "_156651_", "_156652_", "_156653_", "_156654_",
+    "_156655_", "_156656_", "_156657_", "_156658_", "_156659_", "_156660_",
+    "_156661_", "_156662_", "_156663_", "_156664_", "_156665_", "_156666_",
+    "_156667_", "_156668_", "_156669_", "_156670_", "_156671_", "_156672_",
+    "_156673_", "_156674_", "_156675_", "_156676_", "_156677_", "_156678_",
+    "_156679_", "_156680_", "_156681_", "_156682_", "_156683_", "_156684_",
+    "_156685_", "_156686_", "_156687_", "_156688_", "_156689_", "_156690_",
+    "_156691_", "_156692_", "_156693_", "_156694_", "_156695_", "_156696_",
+    "_156697_", "_156698_", "_156699_", "_156700_", "_156701_", "_156702_",
+    "_156703_", "_156704_", "_156705_", "_156706_", "_156707_", "_156708_",
+    "_156709_", "_156710_", "_156711_", "_156712_", "_156713_", "_156714_",
+    "_156715_", "_156716_", "_156717_", "_156718_", "_156719_", "_156720_",
+    "_156721_", "_156722_", "_156723_", "_156724_", "_156725_", "_156726_",
+    "_156727_", "_156728_"
+]
+reason = "old fan-in cone of u_sa_table.threshold_match, replaced by the threshold rule of release 1.1 and swept as it drives nothing"
+
+# the ECO's own targets on the frozen figures: the new compare's cells
+# beside their cone, no start cell resized or moved, and only the changed
+# nets and their neighbours rerouted
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
 
 [[mode]]
 name = "func"

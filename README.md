@@ -189,7 +189,7 @@ Nothing is on the pending list. These stand as written notes.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff` for both configurations (release 1.1's on the patched copy, with its model tests and the undriven-net guard's negative case), the flow through placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement with scan stitching |
-| `make signoff` | release 1.0 through every stage to GDS and its views, then its whole `signoff run`, own checks and integration report beside release 1.1's ECO, views and the same checks; fails where one fails |
+| `make signoff` | release 1.0 through every stage to GDS and its views, then its whole `signoff run`, own checks and integration report beside release 1.1's ECO, views and the same checks, each `signoff run` with `--record`, so that it rewrites its own rows of runs/signoff.csv; fails where one fails |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (one corner a session), final netlist, SPEF and the SDC of each mode, in build/flow/ |
 | `make integration` | clock insertion delay at SS, TT and FF, die, pins by edge and layer, supply pins and obstructions of the final database, in build/flow/integration.rpt |
 | `make -C signoff/checks negative` | each own check on a broken input, where it must fail |
@@ -198,7 +198,7 @@ Nothing is on the pending list. These stand as written notes.
 | `make eco-synth`, `make eco-layout` | release 1.1: the patched copy in build/eco/src and its synthesis with the undriven-net guard, then the ECO stage on release 1.0's final database, in build/eco/flow/ |
 | `make eco-views`, `make eco-compare-views` | the ECO's views, and their outline and pins compared with release 1.0's (a LEF with one pin moved must fail) |
 | `make eco-undriven-negative` | the guard on an RTL that reads a net nobody drives, where synthesis must stop |
-| `make release` | the release bars of both configurations |
+| `make release` | the release bars of both configurations, side by side, in build/release/ |
 | `make digests` | a DEF digest of each stage's database, to compare two builds |
 | `make -C tests/unit` | unit benches of the AES unit, S-box, GHASH, CRC-32, control plane and data path |
 | `python3 -m model.msec --selftest` | the reference model against the IEEE 802.1AE XPN-256 vectors |
