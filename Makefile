@@ -4,7 +4,7 @@ FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds le
 ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-compare-views eco-undriven-negative
 
 .PHONY: $(FLOW_TARGETS) $(ECO_TARGETS) clean ci ci-unit ci-function ci-eco ci-place ci-early ci-check \
-	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release release-msec_tx release-msec_tx_eco excerpts digests
+	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release release-msec_tx release-msec_tx_eco excerpts eco-excerpts digests
 
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/Makefile $@
@@ -87,6 +87,15 @@ release:
 
 release-msec_tx release-msec_tx_eco: release-%:
 	signoff run signoff/$*.toml --release -j 8 --out build/release/$*
+
+# the same for release 1.1: the worst paths of the ECO'd block's sign-off
+# run, its layout picture and the paths into the changed register before and
+# after the ECO, on the flow's extraction
+eco-excerpts:
+	python3 flow/excerpts.py build/signoff/msec_tx_eco $(RUN) runs/worst_paths_eco.rpt
+	cp build/eco/flow/final.png runs/final_eco.png
+	{ echo "paths into u_sa_table.threshold_match at SS, run $(RUN); written by eco/report.tcl on release 1.0's final database (before) and the ECO's database (after)"; \
+	  for stage in before after; do echo; echo "=== $$stage"; grep -v "^\[WARNING" build/eco/flow/eco_$${stage}_registers.rpt; done; } > runs/threshold_compare.rpt
 
 # the excerpts that runs/ keeps from a whole sign-off run: the worst path of
 # each mode, corner and check, the GHASH accumulate loop after routing and

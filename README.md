@@ -197,6 +197,7 @@ Nothing is on the pending list. These stand as written notes.
 | `make excerpts RUN=name` | after a whole sign-off run and `make loop-exceptions`: runs/worst_paths.rpt, the loop reports, the bench lines of the exit criteria and runs/final.png |
 | `make eco-synth`, `make eco-layout` | release 1.1: the patched copy in build/eco/src and its synthesis with the undriven-net guard, then the ECO stage on release 1.0's final database, in build/eco/flow/ |
 | `make eco-views`, `make eco-compare-views` | the ECO's views, and their outline and pins compared with release 1.0's (a LEF with one pin moved must fail) |
+| `make eco-excerpts RUN=name` | after a whole sign-off run of release 1.1: runs/worst_paths_eco.rpt, runs/final_eco.png and runs/threshold_compare.rpt (the paths into the changed register before and after the ECO) |
 | `make eco-undriven-negative` | the guard on an RTL that reads a net nobody drives, where synthesis must stop |
 | `make release` | the release bars of both configurations, side by side, in build/release/ |
 | `make digests` | a DEF digest of each stage's database, to compare two builds |
