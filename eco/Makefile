@@ -11,7 +11,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/Makefile
 	design.json flow/synth.tcl
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))) flow/clock_gate.v
 
-.PHONY: eco-src eco-synth eco-undriven-negative eco-layout eco-finish eco-views eco-integration eco-compare-views
+.PHONY: eco-src eco-synth eco-undriven-negative eco-corners-test eco-layout eco-finish eco-views eco-integration eco-compare-views
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_OUT)/synth.v
@@ -60,6 +60,18 @@ eco-undriven-negative: $(ECO_SRC)/patched | $(SS_LIBS)
 	if OUT=$(ECO_NEGATIVE) RTL_FILES="$(patsubst $(ECO_SRC)/%,$(ECO_NEGATIVE)/%,$(ECO_RTL))" $(YOSYS) -c $(ECO_SRC)/flow/synth.tcl \
 		> $(ECO_NEGATIVE)/synth.log 2>&1; then echo "synthesis passed an rtl with an undriven net"; exit 1; fi
 	grep "not named by the specification" $(ECO_NEGATIVE)/synth.log
+
+# the ECO stage's corner check on inputs written for it: it must name the
+# held net that a changed net meets 18 nm by 18 nm from its corner, and
+# neither the one 20 nm away nor the supply net
+CORNER_TEST = eco/tests/corners
+eco-corners-test:
+	@mkdir -p $(ECO)
+	python3 eco/hold.py corners $(CORNER_TEST)/held.def $(CORNER_TEST)/routed.def $(CORNER_TEST)/changed.txt \
+		$(CORNER_TEST)/layers.txt $(CORNER_TEST)/vias.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		> $(ECO)/corners_test.txt 2> $(ECO)/corners_test.rpt
+	cat $(ECO)/corners_test.rpt
+	test "$$(cat $(ECO)/corners_test.txt)" = "held_near"
 
 # the ECO on release 1.0's final database
 ECO_REGISTERS ?= u_sa_table.threshold_match

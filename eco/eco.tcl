@@ -516,6 +516,16 @@ foreach layer [$tech getLayers] {
     }
 }
 close $file
+# each via's rectangles on the routing layers, for the corner check below
+set file [open $out/eco_vias.txt w]
+foreach via [concat [$tech getVias] [$block getVias]] {
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        puts $file "[$via getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+}
+close $file
 
 # a held wire can block the pins of a new cell beside it: the held nets
 # named in the router's remaining violations are released and the route
@@ -578,6 +588,18 @@ for {set round 1} {$round <= 5} {incr round} {
 if {$violations > 0} {
     error "the router leaves $violations violations (see $out/eco_drc.rpt)"
 }
+# the router does not judge corner spacing against the special nets that
+# stand for the held wiring (sign-off's routing check found 92 such pairs
+# on the first ECO'd database): the stage stops while a changed net meets a
+# held one corner to corner closer than the LEF allows
+set corners [exec python3 eco/hold.py corners $out/eco_route_held.def $out/eco_route_routed.def \
+    $out/eco_changed_nets.txt $out/eco_layers.txt $out/eco_vias.txt \
+    $platform/lef/asap7_tech_1x_201209.lef 2> $out/eco_corners.rpt]
+set too_close [llength [split [string trim $corners] "\n"]]
+if {$too_close > 0} {
+    error "$too_close held nets lie too close corner to corner to the changed nets' new wiring (see $out/eco_corners.rpt)"
+}
+puts "corner check: no held net too close to the changed nets' new wiring"
 exec python3 eco/hold.py wiring $out/eco_route_routed.def $out/eco_changed_nets.txt > $out/eco_wiring.txt
 
 # the routed text of one net, from ROUTED to the semicolon, as its new wire
@@ -737,7 +759,7 @@ puts $report "cells resized $resized"
 puts $report "cells moved $moved"
 puts $report "new cells resized or added by repair $repaired"
 puts $report "fill cells removed $fill_removed, added $fill_added"
-puts $report "nets rerouted [llength $changed_nets]"
+puts $report "nets rerouted [llength $changed_nets], of them held nets released [llength $released]"
 puts $report "detailed route seconds $route_seconds"
 close $report
 puts [exec cat $out/eco_changes.rpt]

@@ -11,8 +11,14 @@ It took 161 minutes (11:32 to 14:13), of which the routing stage took 86
 change to a stage input is the ECO script: the ECO, finishing and view
 stages ran again, then ``signoff run --record``, the own checks, the
 integration report and the loop's exception report. Every stage up to
-routing kept its input hashes, so release-2's routed database is the one
-a clean build of fb0d2d9 gives.
+routing kept its input hashes in that build folder. That does not make
+release-2's routed database the one a clean build of fb0d2d9 gives: the
+clock-tree stage's optimize_mirroring varied from run to run, and clean
+builds of the same flow routed differently (run record Repeatable
+build). Under the fixed flow, the clean build release11 of f4bba2c
+routed at -13.8 ps setup at SS and +1.1 ps hold at FF, and release 1.0's
+timing ECO then stopped on global-route congestion, so release 1.0's
+layout has not been rebuilt and signed off by a clean build.
 
 Changes since release-1
 -----------------------

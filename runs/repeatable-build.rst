@@ -100,6 +100,61 @@ started again from its global-route database and stopped in its second
 iteration, to give the memory to the ECO's development run. rebuild2 has
 no routed or signed-off figures.
 
+Second clean build of the fixed flow
+------------------------------------
+
+Run release11 is ``make signoff release`` in a fresh clone of commit
+f4bba2c (whose stage scripts equal 31d219b's), with an empty build
+folder and HOME, at eight threads, started at 04:47. ``make digests`` on
+its databases and on rebuild2's gave the same DEF digest for every stage
+that both reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - digest (first 16 hex digits), release11 and rebuild2
+   * - floorplan
+     - dfeb92dd96e4c897
+   * - pdn
+     - ba96346dbea05545
+   * - scan
+     - 62ef829efff8dd0a
+   * - global_place
+     - bb0c9b28df5154d3
+   * - place
+     - f765502b545742c9
+   * - cts_tree
+     - 209cb4f382685e00
+   * - cts
+     - f4d2d63af9c494da
+   * - global_route
+     - a434987f06b6d870
+
+So two clean builds of the fixed flow on this machine give one database
+from synthesis through global route and repair. release11's stage
+figures equal rebuild2's: placement +0.2 ps setup and +9.9 ps hold (flow
+estimates), the tree's repair -18.4 ps and +14.6 ps, global route and
+repair -14.7 ps and +13.5 ps with no overflow. Its detailed route
+(06:13 to 07:30) ended with 0 violations at -13.8 ps setup (TNS -51.6 ps)
+at SS and +1.1 ps hold at FF on the flow's extraction
+(detail_route digest c01b39bcfe8ccc4f, route 732a1c93768ac110). A second
+detailed route from the same global-route database has not run, so the
+routing stage's repeat is not shown.
+
+The timing ECO (flow/eco.tcl, release 1.0's script) then stopped, and
+with it ``make signoff``: the repair on global-route estimates found 508
+setup endpoints below 0 (the extracted TNS was -51.6 ps), inserted 227
+buffers, resized 1,591 cells (266 up, 1,325 to a faster Vt), swapped pins
+on 154 and cloned 16. 3,918 routed nets lost their wires, and the
+incremental global route ended with ``[ERROR GRT-0116] Global routing
+finished with congestion``. Release 1.0's layout under the repeatable
+flow is therefore not finished, let alone signed off, by the committed
+scripts. release-2's routed database needed no such repair (+3.0 ps after
+detailed routing), and the clean build of 1a8e024 on another machine
+repaired 232 endpoints and finished.
+
 Not run
 -------
 

@@ -193,3 +193,33 @@ macros.
      - 0 after four rounds
      - 12,414
      - threshold-eco
+   * - signoff-eco-dev
+     - f4bba2c ([frozen] except; eco-dev-4's database)
+     - whole ``signoff run`` of msec_tx_eco: FAIL on routing and drc (corner spacing of changed nets against held ones) and record
+     - +5.0
+     - 0
+     - +2.9
+     - n/a
+     - 92 corner-spacing pairs in the checked tiles
+     - 12,317
+     - threshold-eco
+   * - eco-dev-5
+     - f4bba2c and the corner check (ECO on signoff-3's database)
+     - ECO stage with held nets released for corner spacing; stopped after round 6, not converging (275 then 327 held nets flagged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations in rounds 4 and 6
+     - n/a
+     - threshold-eco
+   * - release11
+     - f4bba2c (clean clone)
+     - clean build through detailed route; the timing ECO stopped on GRT-0116 congestion
+     - -13.8
+     - -51.6
+     - +1.1
+     - 0
+     - 0
+     - 12,431
+     - repeatable-build

@@ -164,12 +164,103 @@ _156650_ (removed) ... and 75 more``, the old cone's cells, which
 [frozen] except is to list. No start cell moved, and the fill taken out
 and put back is not counted.
 
+Sign-off of the development database
+------------------------------------
+
+With [frozen] except listing the 80 removed cells (commit f4bba2c),
+``signoff run signoff/msec_tx_eco.toml --only frozen`` on eco-dev-4's
+finished database gave ``PASS frozen 7 of 7 items passed`` ("placement:
+frozen.except allows 80 changes"). The ECO's views were then written
+from that database (GDS, LEF, Liberty at SS, TT and FF, one corner a
+session), the integration report at the three corners ran, and
+eco/compare_views.py gave "outline and every pin unchanged" (245.7 x
+122.85 um, 271 LEF pins, 283 Liberty pins and buses at each corner). The
+own checks (``make -C signoff/checks all`` with the ECO's folders) passed.
+These steps ran by hand in the development worktree, not through make,
+since its release stages carry the flow before the repeatability fix.
+
+The whole ``signoff run signoff/msec_tx_eco.toml -j 4`` on it gave
+``SIGNOFF FAIL msec_tx_eco (not signed off): 27 passed; failed: routing,
+drc, record``. Equiv, rtl (the patched RTL against the final netlist),
+gatesim, bench, coverage, mutants, frozen, slack (func setup +5.0 ps at
+SS, hold +2.9 ps at FF), clocks, ir and the goals passed. record failed
+because runs/signoff.csv had no row for msec_tx_eco, which ``make
+signoff`` now writes with ``--record``. routing and drc failed on one
+cause:
+
+* routing: "rules/Corner_Spacing/M2: 30" and "rules/Corner_Spacing/M3:
+  62" in the tiles that the check routed, the first ``_040563_ and
+  eco__080726_ at 23.250 55.017 um``.
+* drc: "rule/M2.S.6: 8 of 'Min. corner-to-corner spacing between two M2
+  : 20nm'" and "rule/M3.S.6: 14", in the 65 of 325 windows that the deck
+  ran on.
+
+All 92 routing pairs join a changed net to a held one. In the first,
+the new net's M2 segment ends 18 nm left of and 18 nm below the corner of
+the held net's M2 wire, against the LEF's convex-corner spacing of 20 nm
+on M2 and M3. The router keeps its normal spacing to the special nets
+that stand for the held wiring in the scratch session, but does not
+judge corner spacing against them, so each round ended with 0
+violations.
+
+The check (eco/hold.py corners) measures the changed nets' new rectangles,
+vias included, against the held nets' rectangles on every layer whose
+LEF58_CORNERSPACING rule is CONVEXCORNER without CORNERONLY (M2 and M3).
+A pair that overlaps in neither direction and lies closer than the
+spacing in both is a miss. Any rectangle corner counts, even one inside
+its own net's shape, so the check can name more nets than the rule
+needs, never fewer, for the rule it covers. On eco-dev-4's last round it
+named 275 held nets (882 pairs, 20 of the nets clock nets) and found all
+92 of sign-off's pairs. The rules with CORNERONLY (M1, M4 to M7) are left
+to sign-off's routing check and the deck. ``make eco-corners-test`` (in
+CI) runs it on inputs written for the test: it must name the held net
+that a changed net meets 18 nm by 18 nm from its corner, and neither a
+held net 20 nm away nor a supply net.
+
+Three ways to keep the new wiring clear of the held corners were tried on
+eco-dev-4's inputs:
+
+* Release and route again (run eco-dev-5, the whole stage on signoff-3's
+  database, 4 threads beside a clean build): each held net that the check
+  named was released and routed with the changed nets, as a held net
+  named in a router violation already is. Round 4 left 0 router
+  violations and 275 held nets named; round 5, with them released, left
+  4 router violations; round 6 left 0 and 327 held nets named, 736 of the
+  1,064 pairs on nets released in round 4. The released nets meet other
+  held corners in turn, so this does not converge, and the run was
+  stopped.
+* A non-default rule on the changed nets with twice the spacing on M2 and
+  M3 (36 nm, which keeps any diagonal neighbour at least 25 nm away in
+  one direction): the router's first iteration had reached 70% after 25
+  minutes with 2,730 violations, against 1 minute 41 seconds and 505 in
+  eco-dev-4's first round, and was stopped.
+* Held nets near the changed nets' guides (13,437 of them) kept as
+  regular routed nets without guides, the rest special: the router took
+  17.3 GB and the kernel ended it for lack of memory beside a clean
+  build's detailed route, before it had routed.
+
+The stage therefore keeps the check as a guard: after the last round it
+stops with the number of held nets too close, and their pairs in
+build/eco/flow/eco_corners.rpt, instead of handing a layout to sign-off
+that its routing check and deck will fail. On eco-dev-4's last round the
+guard would name 275 held nets, so with the committed scripts the ECO
+stage is expected to stop there; the whole stage has not run with the
+guard.
+
+Before the check, ``drt::check_drc`` was tried on the spliced database.
+Over a box of 173 x 85 um it peaked at 42 GB, which the stage cannot
+afford beside a sign-off run. On release 1.0's own final database
+(signoff-3) the same call over another box of the die reported 208
+markers (20 corner spacing, 135 EOL keep-out, 32 metal spacing, 13 EOL
+spacing and 8 minimum width) between nets that the ECO does not touch.
+Sign-off's routing check passed signoff-3 on the tiles that it routed,
+so those markers are listed here as seen and not judged.
+
 Not run
 -------
 
-Views, the views comparison, the rest of ``signoff run`` of msec_tx_eco
-(equiv, rtl, timing, layout, decks) and the own checks have not run on
-the ECO'd database, and the run above is on signoff-3's database,
-not on the one that the repeatable flow gives. signoff/msec_tx_eco.toml
-does not yet list the removed cells under [frozen] except, nor goals on
-the frozen figures.
+The ECO stage has not run on the database that the repeatable flow
+gives, since release11's build stopped before release 1.0's final
+database (run record Repeatable build). The whole stage has not run
+with its corner guard. No ECO'd database has passed sign-off's routing
+check and deck.

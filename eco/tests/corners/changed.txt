@@ -1,0 +1,2 @@
+new_close
+new_legal

@@ -1,0 +1,3 @@
+M1 18
+M2 18
+M3 18

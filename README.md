@@ -11,9 +11,9 @@ macros.
 
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: release 1.0 was signed off (SIGNOFF PASS, run signoff-3), but a
-clean build no longer gives its layout. Release 1.1, the threshold event
-change made as an ECO, is not signed off yet.**
+**Status: release 1.0 was signed off (SIGNOFF PASS, run signoff-3), but
+the repeatable flow does not yet finish its layout again. Release 1.1, the
+threshold event change made as an ECO, is not signed off.**
 
 * Release 1.0: run signoff-3 gave `SIGNOFF PASS msec_tx: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own
@@ -23,40 +23,45 @@ change made as an ECO, is not signed off yet.**
   the table below comes from signoff-3.
 * A clean build does not repeat that layout. The clock-tree stage's
   optimize_mirroring flipped a different set of cells on each run (run
-  record Repeatable build). A clean build of 1a8e024 on another machine
-  therefore routed differently, and so did one of f17486f here. Commit
-  31d219b drops the command from the placement and clock-tree stages. Both
-  stages now give byte-identical databases when run again from their
-  input. This is the one change to release 1.0's scripts. From now on,
-  release 1.0's layout is the one that this flow gives. It has not been
-  signed off yet. The clean build rebuild2 reached global route and repair
-  (setup -14.7 ps, hold +13.5 ps before detailed routing). The kernel then
-  ended its detailed route for lack of memory, and a restart was stopped to
-  free memory for the ECO's run.
+  record Repeatable build). Commit 31d219b drops the command from the
+  placement and clock-tree stages. This is the one change to release
+  1.0's scripts. Two clean builds of the fixed flow here (rebuild2 of
+  31d219b, release11 of f4bba2c) gave the same DEF digest at every stage
+  from the floorplan through global route and repair. A second detailed
+  route has not run, so that stage's repeat is not shown.
+* release11, the clean `make signoff release` of f4bba2c, routed with 0
+  violations at -13.8 ps setup (SS) and +1.1 ps hold (FF) on the flow's
+  extraction. Release 1.0's timing ECO (flow/eco.tcl) then repaired 508
+  endpoints on global-route estimates, rerouted 3,918 nets and stopped on
+  `[ERROR GRT-0116] Global routing finished with congestion`, so `make
+  signoff` fails there and release 1.0's layout under the repeatable flow
+  is neither finished nor signed off. release-2 needed no such repair.
+  FIGURE_F1
 * Release 1.1 raises the threshold event past the threshold as well as at
   it (interface document, Registers). The RTL, model and bench changes are
   patches in eco/, applied to a copy. The new bench run fails on release
   1.0's RTL and passes on the patched RTL, and coverage and mutants hold
-  their bars (run record Threshold event bench). The ECO stage ran on
-  signoff-3's database through placement and a clean detailed route of the
-  changed nets (run record Threshold ECO on the routed database). Its full runs
-  ended on faults of the stage's own. All three are fixed. In the last one,
-  instances created after the stage's detailed placement were lost from
-  the database, so the stage now places the new cells itself. The stage
-  then ran to its end: 316 cells added, 80 removed, 615 nets rerouted, and
-  setup at SS went from +3.5 to +5.0 ps on the flow's extraction. Its
-  frozen check fails only on the 80 removed cells, which [frozen] except
-  is to list. The ECO's views and the rest of `signoff run` of msec_tx_eco
-  have not run.
-  One clean `make signoff` of the release 1.1 commit, building and signing
-  off both blocks, followed by `make release`, is the open step.
+  their bars (run record Threshold event bench). The ECO stage ran to its
+  end on signoff-3's database (run eco-dev-4: 316 cells added, 80 removed,
+  none resized or moved, 615 nets rerouted, func setup at SS +3.5 to +5.0
+  ps on the flow's extraction). With the 80 removed cells under [frozen]
+  except, the whole `signoff run` of msec_tx_eco on that database gave 27
+  passed (frozen, equiv, rtl, gatesim, bench, coverage, mutants, slack,
+  goals among them) and failed routing and drc: the new wiring meets held
+  wiring corner to corner closer than the 20 nm rule of M2 and M3, which
+  the router does not judge against the special nets that stand for held
+  wiring in the ECO's route. The stage now checks for this and stops; no
+  way tried to route clear of it has worked yet (run record Threshold ECO
+  on the routed database).
+* One clean `make signoff` of a release 1.1 commit that builds and signs
+  off both blocks, followed by `make release`, is still the open step.
 
 ## Targets and results
 
 These are release 1.0's figures from run signoff-3 (run record Release
 build and sign-off), unless the last column says otherwise. A clean build
-of the current flow gives a different layout, whose figures are not in
-yet.
+of the current flow gives a different layout, which is not finished yet
+(release11 above).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -129,10 +134,12 @@ scan chains, power and the static drop.
   signoff/msec_tx_eco.toml is the ECO's sign-off with a [frozen] table on
   release 1.0's final database.
 * Latency: unchanged, 30 `clk` cycles for every frame.
-* Open: the ECO stage has not run to its end with its last fixes, so the
-  ECO's figures (cells added, removed and rerouted, slack before and
-  after) are the development run's, in the run record Threshold ECO on the
-  routed database. Neither block has a clean sign-off of this commit.
+* Open: the ECO's figures (cells added, removed and rerouted, slack
+  before and after) are the development run's on signoff-3's database, in
+  the run record Threshold ECO on the routed database. Its sign-off there
+  failed routing and drc on corner spacing between the new and the held
+  wiring, which the stage now checks and stops on. Neither block has a
+  clean sign-off of this commit.
 
 ### Release 1.0
 
@@ -177,17 +184,18 @@ Nothing is on the pending list. These stand as written notes.
 | surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
-| clean build of the release 1.1 commit | not run: release 1.0's rebuilt layout and release 1.1's ECO still need one uninterrupted `make signoff` and `make release` |
-| repeatability between machines | every stage repeats on this machine after the fix; no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | ran to its end on signoff-3's database after three faults of its own were fixed: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS, hold +7.5 to +7.7 ps at FF on the flow's extraction; the ECO's frozen check passes ports, pins, pin order, outline and clock tree and fails placement only on the 80 removed cells; views and the rest of its `signoff run` have not run (run record Threshold ECO on the routed database) |
-| [frozen] except and goals | the 80 removed cells and goals on the frozen figures are not yet in signoff/msec_tx_eco.toml |
+| clean build of the release 1.1 commit | not done: release11 (clean clone of f4bba2c) stopped at release 1.0's timing ECO on GRT-0116 congestion, and the ECO stage's route leaves corner-spacing misses; `make release` has not run on a build of the current flow |
+| release 1.0's timing ECO on the repeatable layout | repairs 508 endpoints on global-route estimates and stops on congestion (run record Repeatable build); a change to flow/eco.tcl would be a second change to release 1.0's scripts |
+| repeatability | the fixed flow gives the same databases from the floorplan through global route and repair in two clean builds on this machine; detailed routing, the timing ECO and finishing were not run twice, and no stage was run on a second machine (run record Repeatable build) |
+| ECO stage | on signoff-3's database: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS; whole sign-off of that database: 27 passed, routing and drc failed on corner spacing between new and held wiring; releasing the held nets does not converge, and the stage now stops on the corner check (run record Threshold ECO on the routed database) |
 | held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
+| drt::check_drc markers on release 1.0 | on signoff-3's final database, drt::check_drc over one box of the die reported 208 markers between nets (20 corner spacing, 32 metal spacing, 135 EOL keep-out, 13 EOL spacing, 8 minimum width) that sign-off's routing check did not report in the tiles it ran; not investigated |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff` for both configurations (release 1.1's on the patched copy, with its model tests and the undriven-net guard's negative case), the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff` for both configurations (release 1.1's on the patched copy, with its model tests, the undriven-net guard's negative case and the corner check's test), the flow through placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement with scan stitching |
 | `make signoff` | release 1.0 through every stage to GDS and its views, then its whole `signoff run`, own checks and integration report beside release 1.1's ECO, views and the same checks, each `signoff run` with `--record`, so that it rewrites its own rows of runs/signoff.csv; fails where one fails |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (one corner a session), final netlist, SPEF and the SDC of each mode, in build/flow/ |
@@ -198,6 +206,7 @@ Nothing is on the pending list. These stand as written notes.
 | `make eco-synth`, `make eco-layout` | release 1.1: the patched copy in build/eco/src and its synthesis with the undriven-net guard, then the ECO stage on release 1.0's final database, in build/eco/flow/ |
 | `make eco-views`, `make eco-compare-views` | the ECO's views, and their outline and pins compared with release 1.0's (a LEF with one pin moved must fail) |
 | `make eco-excerpts RUN=name` | after a whole sign-off run of release 1.1: runs/worst_paths_eco.rpt, runs/final_eco.png and runs/threshold_compare.rpt (the paths into the changed register before and after the ECO) |
+| `make eco-corners-test` | the ECO stage's corner check on inputs written for it, where it must name one held net and no other |
 | `make eco-undriven-negative` | the guard on an RTL that reads a net nobody drives, where synthesis must stop |
 | `make release` | the release bars of both configurations, side by side, in build/release/ |
 | `make digests` | a DEF digest of each stage's database, to compare two builds |
