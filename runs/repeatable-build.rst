@@ -155,6 +155,24 @@ scripts. release-2's routed database needed no such repair (+3.0 ps after
 detailed routing), and the clean build of 1a8e024 on another machine
 repaired 232 endpoints and finished.
 
+A trial continued release11's build folder from its routed database with
+one line of flow/eco.tcl changed in the clone and not committed: the
+incremental global route after the repair given ``-allow_congestion``. The
+same repair ran (508 endpoints, 227 buffers, 1,591 cells resized, 3,918
+nets without wires), the global route ended with ``[WARNING GRT-0115]``,
+the detailed route stopped on DRT-1231 and the script's fallback routed
+every signal net again. Its violations went 40,478, 13,658, 12,470, 8,576
+and 8,477 in the first iterations, then stayed at 8,473 to the 64th
+(3,576 shorts, 3,403 EOL keep-out, 718 metal spacing and others, spread
+over the die). The script then wrote its database, since it checks that
+every net has a wire and not the router's count; on extraction it had
++5.8 ps setup at SS and +1.5 ps hold at FF. The trial was stopped at the
+finishing stage, and its change is not part of the project. Release 1.0's
+timing ECO needs a repair that stays within the routing it starts from
+(on extracted parasitics, on the few endpoints below 0) and a stop on a
+router count above 0; either is a second change to release 1.0's
+scripts.
+
 Not run
 -------
 

@@ -36,7 +36,9 @@ threshold event change made as an ECO, is not signed off.**
   `[ERROR GRT-0116] Global routing finished with congestion`, so `make
   signoff` fails there and release 1.0's layout under the repeatable flow
   is neither finished nor signed off. release-2 needed no such repair.
-  FIGURE_F1
+  A trial with the incremental global route allowed to end congested
+  routed every signal net again and was left with 8,473 router
+  violations; it is not committed (run record Repeatable build).
 * Release 1.1 raises the threshold event past the threshold as well as at
   it (interface document, Registers). The RTL, model and bench changes are
   patches in eco/, applied to a copy. The new bench run fails on release
@@ -185,7 +187,7 @@ Nothing is on the pending list. These stand as written notes.
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
 | clean build of the release 1.1 commit | not done: release11 (clean clone of f4bba2c) stopped at release 1.0's timing ECO on GRT-0116 congestion, and the ECO stage's route leaves corner-spacing misses; `make release` has not run on a build of the current flow |
-| release 1.0's timing ECO on the repeatable layout | repairs 508 endpoints on global-route estimates and stops on congestion (run record Repeatable build); a change to flow/eco.tcl would be a second change to release 1.0's scripts |
+| release 1.0's timing ECO on the repeatable layout | repairs 508 endpoints on global-route estimates and stops on congestion; with the congestion allowed, its full reroute kept 8,473 violations, and the script wrote that database, as it checks for wires and not for the router's count (run record Repeatable build); any change to flow/eco.tcl would be a second change to release 1.0's scripts |
 | repeatability | the fixed flow gives the same databases from the floorplan through global route and repair in two clean builds on this machine; detailed routing, the timing ECO and finishing were not run twice, and no stage was run on a second machine (run record Repeatable build) |
 | ECO stage | on signoff-3's database: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS; whole sign-off of that database: 27 passed, routing and drc failed on corner spacing between new and held wiring; releasing the held nets does not converge, and the stage now stops on the corner check (run record Threshold ECO on the routed database) |
 | held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
