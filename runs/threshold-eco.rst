@@ -234,10 +234,15 @@ eco-dev-4's inputs:
   one direction): the router's first iteration had reached 70% after 25
   minutes with 2,730 violations, against 1 minute 41 seconds and 505 in
   eco-dev-4's first round, and was stopped.
-* Held nets near the changed nets' guides (13,437 of them) kept as
-  regular routed nets without guides, the rest special: the router took
-  17.3 GB and the kernel ended it for lack of memory beside a clean
-  build's detailed route, before it had routed.
+* Held nets near the changed nets' guides (13,437 of them, within 0.6 um
+  of a guide) kept as regular routed nets without guides, the rest
+  special: the router took 17.3 GB and the kernel ended it for lack of
+  memory beside a clean build's detailed route. Run again alone (4
+  threads), its first iteration took 25 minutes at up to 20.8 GB and
+  ended with 2,878 violations, against 597 in eco-dev-4's first round.
+  It was stopped in its second iteration at the end of the session, so
+  whether the router keeps those nets' wiring and clears the corners is
+  not known.
 
 The stage therefore keeps the check as a guard: after the last round it
 stops with the number of held nets too close, and their pairs in
