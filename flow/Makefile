@@ -91,7 +91,7 @@ $(OUT)/scan.sha256: $(OUT)/pdn.odb FORCE
 $(OUT)/scan.odb: $(OUT)/scan.sha256
 	$(call run,$(OPENROAD) flow/scan.tcl,scan)
 
-PLACE_INPUTS = $(OUT)/scan.odb $(OUT)/sync_flops.txt flow/place.tcl flow/stitch.tcl flow/density.tcl \
+PLACE_INPUTS = $(OUT)/scan.odb $(OUT)/sync_flops.txt flow/place.tcl flow/mirror.tcl flow/stitch.tcl flow/density.tcl \
 	flow/pins.tcl flow/scan_cells.tcl $(FLOW_SDC) constraints/$(DESIGN).func.sdc $(SETUP)
 
 $(OUT)/place.sha256: $(OUT)/scan.odb FORCE
@@ -99,6 +99,7 @@ $(OUT)/place.sha256: $(OUT)/scan.odb FORCE
 
 $(OUT)/place.odb: $(OUT)/place.sha256
 	$(call run,$(OPENROAD) flow/place.tcl,place)
+	$(call run,MIRROR_IN=place_legal MIRROR_OUT=place $(OPENROAD) flow/mirror.tcl,place_mirror)
 
 $(OUT)/check_floorplan.rpt: $(OUT)/place.odb FORCE
 	$(call run,$(OPENROAD) flow/check_floorplan.tcl,check_floorplan)

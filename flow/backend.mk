@@ -28,12 +28,13 @@ BACKEND_SETUP = $(SETUP) flow/summary.tcl
 SIGNOFF_SDC = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
 $(OUT)/cts.sha256: $(OUT)/place.odb FORCE
-	$(call stamp,$(OUT)/place.odb flow/cts.tcl flow/cts_repair.tcl $(FLOW_SDC) $(SIGNOFF_SDC) $(BACKEND_SETUP) $(SS_LIBS) $(FF_LIBS),$(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(OUT)/place.odb flow/cts.tcl flow/cts_repair.tcl flow/mirror.tcl $(FLOW_SDC) $(SIGNOFF_SDC) $(BACKEND_SETUP) $(SS_LIBS) $(FF_LIBS),$(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 # the tree, then its repair in a fresh session with propagated clocks
 $(OUT)/cts.odb: $(OUT)/cts.sha256
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
+	$(call run,MIRROR_IN=cts_legal MIRROR_OUT=cts $(OPENROAD) flow/mirror.tcl,cts_mirror)
 
 $(OUT)/route.sha256: $(OUT)/cts.odb FORCE
 	$(call stamp,$(OUT)/cts.odb flow/route.tcl $(FLOW_SDC) $(SIGNOFF_SDC) $(BACKEND_SETUP) $(RCX_RULES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN))

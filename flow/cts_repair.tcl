@@ -29,8 +29,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # early (RSZ-0064) on paths shared with the SRAM inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
-# no optimize_mirroring: after a repair in the same session it flips
-# other cells on each run, so the stage would not repeat
+# optimize_mirroring follows in a session of its own (flow/mirror.tcl)
 detailed_placement
 check_placement -verbose
 
@@ -54,4 +53,4 @@ report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock
 
 global_connect
 check_supplies
-write_db $out/cts.odb
+write_db $out/cts_legal.odb

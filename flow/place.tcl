@@ -47,8 +47,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
-# no optimize_mirroring: after a repair in the same session it flips
-# other cells on each run, so the stage would not repeat
+# optimize_mirroring follows in a session of its own (flow/mirror.tcl)
 detailed_placement
 check_placement -verbose
 
@@ -83,7 +82,7 @@ check_supplies
 check_power_grid -net VDD -error_file $out/place_vdd.rpt
 check_power_grid -net VSS -error_file $out/place_vss.rpt
 
-write_db $out/place.odb
+write_db $out/place_legal.odb
 write_verilog $out/place.v
 
 # layout picture, supply nets hidden
