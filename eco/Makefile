@@ -11,7 +11,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/Makefile
 	design.json flow/synth.tcl
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))) flow/clock_gate.v
 
-.PHONY: eco-src eco-synth eco-undriven-negative eco-corners-test eco-layout eco-finish eco-views eco-integration eco-compare-views
+.PHONY: eco-src eco-synth eco-undriven-negative eco-rerouted-test eco-layout eco-finish eco-views eco-integration eco-compare-views
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_OUT)/synth.v
@@ -61,17 +61,14 @@ eco-undriven-negative: $(ECO_SRC)/patched | $(SS_LIBS)
 		> $(ECO_NEGATIVE)/synth.log 2>&1; then echo "synthesis passed an rtl with an undriven net"; exit 1; fi
 	grep "not named by the specification" $(ECO_NEGATIVE)/synth.log
 
-# the ECO stage's corner check on inputs written for it: it must name the
-# held net that a changed net meets 18 nm by 18 nm from its corner, and
-# neither the one 20 nm away nor the supply net
-CORNER_TEST = eco/tests/corners
-eco-corners-test:
-	@mkdir -p $(ECO)
-	python3 eco/hold.py corners $(CORNER_TEST)/held.def $(CORNER_TEST)/routed.def $(CORNER_TEST)/changed.txt \
-		$(CORNER_TEST)/layers.txt $(CORNER_TEST)/vias.txt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		> $(ECO)/corners_test.txt 2> $(ECO)/corners_test.rpt
-	cat $(ECO)/corners_test.rpt
-	test "$$(cat $(ECO)/corners_test.txt)" = "held_near"
+# the count of rerouted nets on inputs written for it: one net's wiring moved,
+# none in a DEF against itself, and a DEF cut short stops it
+REROUTED_TEST = eco/tests/rerouted
+eco-rerouted-test:
+	test "$$(python3 eco/rerouted.py $(REROUTED_TEST)/before.def $(REROUTED_TEST)/after.def)" = "n2"
+	test -z "$$(python3 eco/rerouted.py $(REROUTED_TEST)/before.def $(REROUTED_TEST)/before.def)"
+	if python3 eco/rerouted.py $(REROUTED_TEST)/before.def $(REROUTED_TEST)/cut.def; then \
+		echo "a DEF cut short passed"; exit 1; fi
 
 # the ECO on release 1.0's final database
 ECO_REGISTERS ?= u_sa_table.threshold_match

@@ -504,193 +504,40 @@ if {$setup_estimate < $setup_floor || $hold_estimate < $hold_floor} {
     unset_dont_touch [get_nets *]
 }
 
-# detailed route. On the whole routed design the router takes every wire
-# again (over 30 GB and an hour); in a scratch session from the DEF, every
-# routed net but the changed ones is a special net instead, which the router
-# keeps, and the new wiring is copied back net by net
-set tech [[ord::get_db] getTech]
-set file [open $out/eco_layers.txt w]
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        puts $file "[$layer getName] [$layer getWidth]"
-    }
+# detailed route on the whole database, as release 1.0's own timing ECO
+# routes: the router keeps the wiring that it finds, routes the nets left
+# without wires, and judges every rule against every net. A scratch route
+# with the other nets written as special nets took a third of the memory,
+# but the router does not judge corner spacing against special nets, and
+# sign-off's routing check found 92 such pairs on M2 and M3 in its result
+set start [clock seconds]
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+set route_seconds [expr {[clock seconds] - $start}]
+if {![file exists $out/eco_drc.rpt]} {
+    error "the router wrote no violation report"
 }
+set file [open $out/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
-# each via's rectangles on the routing layers, for the corner check below
-set file [open $out/eco_vias.txt w]
-foreach via [concat [$tech getVias] [$block getVias]] {
-    foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-        puts $file "[$via getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-}
-close $file
-
-# a held wire can block the pins of a new cell beside it: the held nets
-# named in the router's remaining violations are released and the route
-# runs again
-set route_seconds 0
-set released {}
-# the first rounds stop early, since every round starts the router afresh;
-# the last runs to the router's own end
-set iterations 5
-for {set round 1} {$round <= 5} {incr round} {
-    set file [open $out/eco_changed_nets.txt w]
-    puts $file [join $changed_nets "\n"]
-    close $file
-    write_def $out/eco_route.def
-    write_guides $out/eco_route.guide
-    exec python3 eco/hold.py hold $out/eco_route.def $out/eco_route.guide $out/eco_changed_nets.txt $out/eco_layers.txt \
-        $out/eco_route_held.def $out/eco_route_held.guide
-    file delete $out/eco_drc.rpt
-    set start [clock seconds]
-    exec env ROUTE_ITERATIONS=$iterations openroad -no_init -exit -threads $::env(THREADS) eco/route.tcl > $out/eco_route_$round.log 2>@1
-    set route_seconds [expr {$route_seconds + [clock seconds] - $start}]
-    if {![file exists $out/eco_drc.rpt]} {
-        error "the router wrote no violation report"
-    }
-    file copy -force $out/eco_drc.rpt $out/eco_drc_$round.rpt
-    set file [open $out/eco_drc.rpt]
-    set text [read $file]
-    close $file
-    set violations [regexp -all -line {^\s*violation type:} $text]
-    puts "route round $round: $violations violations, [expr {[clock seconds] - $start}] s"
-    if {$violations == 0} break
-    foreach name $changed_nets {
-        set is_changed($name) 1
-    }
-    set blocking {}
-    foreach {-> names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-        foreach name [regexp -all -inline {\S+} $names] {
-            regsub {^net:} $name {} name
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [info exists is_changed($name)] || $name in $blocking} continue
-            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            lappend blocking $name
-        }
-    }
-    if {![llength $blocking]} {
-        if {$iterations ne ""} {
-            set iterations ""
-            puts "violations among the changed nets alone: the route runs again to the router's own end"
-            continue
-        }
-        error "the router leaves $violations violations among the changed nets (see $out/eco_drc.rpt)"
-    }
-    foreach name $blocking {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    lappend released {*}$blocking
-    lappend changed_nets {*}$blocking
-    puts "[llength $blocking] held nets released: $blocking"
-}
+puts "detailed route: $violations violations left after $route_seconds s"
 if {$violations > 0} {
     error "the router leaves $violations violations (see $out/eco_drc.rpt)"
 }
-# the router does not judge corner spacing against the special nets that
-# stand for the held wiring (sign-off's routing check found 92 such pairs
-# on the first ECO'd database): the stage stops while a changed net meets a
-# held one corner to corner closer than the LEF allows
-set corners [exec python3 eco/hold.py corners $out/eco_route_held.def $out/eco_route_routed.def \
-    $out/eco_changed_nets.txt $out/eco_layers.txt $out/eco_vias.txt \
-    $platform/lef/asap7_tech_1x_201209.lef 2> $out/eco_corners.rpt]
-set too_close [llength [split [string trim $corners] "\n"]]
-if {$too_close > 0} {
-    error "$too_close held nets lie too close corner to corner to the changed nets' new wiring (see $out/eco_corners.rpt)"
-}
-puts "corner check: no held net too close to the changed nets' new wiring"
-exec python3 eco/hold.py wiring $out/eco_route_routed.def $out/eco_changed_nets.txt > $out/eco_wiring.txt
-
-# the routed text of one net, from ROUTED to the semicolon, as its new wire
-proc encode_wiring {net text} {
-    global block tech
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $text]]
-    set index 0
-    while {$index < [llength $tokens]} {
-        set token [lindex $tokens $index]
-        incr index
-        switch -- $token {
-            ROUTED - NEW {
-                set layer [$tech findLayer [lindex $tokens $index]]
-                if {$layer eq "NULL"} {
-                    error "[$net getName]: unknown layer [lindex $tokens $index]"
-                }
-                incr index
-                set rule NULL
-                if {[lindex $tokens $index] eq "TAPER"} {
-                    incr index
-                } elseif {[$net getNonDefaultRule] ne "NULL"} {
-                    set rule [[$net getNonDefaultRule] getLayerRule $layer]
-                }
-                if {$rule ne "NULL"} {
-                    $encoder newPath $layer ROUTED $rule
-                } else {
-                    $encoder newPath $layer ROUTED
-                }
-            }
-            ( {
-                set end [lsearch -start $index -exact $tokens )]
-                lassign [lrange $tokens $index [expr {$end - 1}]] first second extension
-                set index [expr {$end + 1}]
-                if {$first ne "*"} {
-                    set x $first
-                }
-                if {$second ne "*"} {
-                    set y $second
-                }
-                if {$extension ne ""} {
-                    $encoder addPoint $x $y $extension
-                } else {
-                    $encoder addPoint $x $y
-                }
-            }
-            RECT {
-                set end [lsearch -start $index -exact $tokens )]
-                $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$end - 1}]]
-                set index [expr {$end + 1}]
-            }
-            ";" {}
-            default {
-                set via [$tech findVia $token]
-                if {$via ne "NULL"} {
-                    $encoder addTechVia $via
-                } elseif {[set via [$block findVia $token]] ne "NULL"} {
-                    $encoder addVia $via
-                } else {
-                    error "[$net getName]: unknown via or keyword $token in its wiring"
-                }
-            }
-        }
-    }
-    $encoder end
-}
-set file [open $out/eco_wiring.txt]
-set wired 0
-foreach line [split [read $file] "\n"] {
-    if {$line eq ""} continue
-    lassign [split $line "\t"] name routing
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "the router wired $name, which is not in the database"
-    }
-    if {$routing eq ""} continue
-    encode_wiring $net $routing
-    incr wired
-}
-close $file
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
-puts "detailed route: $route_seconds s for [llength $changed_nets] changed nets, $wired wired"
-
 write_db $out/eco_routed.odb
+
+# every net whose wiring is not the release's, whether the ECO changed its
+# pins or the router moved its wires
+write_def $out/eco_routed.def
+exec python3 eco/rerouted.py $release/final.def $out/eco_routed.def > $out/eco_rerouted.txt
+file delete $out/eco_routed.def
+set file [open $out/eco_rerouted.txt]
+set rerouted [llength [regexp -all -inline -line {^\S+$} [read $file]]]
+close $file
+set moved_wires [expr {$rerouted - [llength $changed_nets]}]
+puts "nets rerouted $rerouted: [llength $changed_nets] whose pins the ECO changed, $moved_wires more that the router moved"
 
 # the release's rows were full, so every gap is the ECO's and is filled
 # here; the placer's filler_placement does not see the fill in the rows
@@ -759,7 +606,7 @@ puts $report "cells resized $resized"
 puts $report "cells moved $moved"
 puts $report "new cells resized or added by repair $repaired"
 puts $report "fill cells removed $fill_removed, added $fill_added"
-puts $report "nets rerouted [llength $changed_nets], of them held nets released [llength $released]"
+puts $report "nets rerouted $rerouted, of them with pins changed [llength $changed_nets]"
 puts $report "detailed route seconds $route_seconds"
 close $report
 puts [exec cat $out/eco_changes.rpt]

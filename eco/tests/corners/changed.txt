@@ -1,2 +1,0 @@
-new_close
-new_legal
