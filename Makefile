@@ -57,12 +57,13 @@ ci-check:
 	$(MAKE) -f flow/Makefile report $(CI_FLOW)
 
 # release 1.0 through every stage to GDS and the hand-off views, then the
-# ECO's layout stage alone, since its detailed route takes over 30 GB; then
-# release 1.0's sign-off run, own checks and integration figures beside the
-# same for release 1.1. All parts run, and make fails where one fails
+# ECO's layout stage, then release 1.0's sign-off run, own checks and
+# integration figures, then the same for release 1.1. One at a time: the
+# ECO's detailed route takes over 30 GB, and a sign-off run's RTL proof and
+# layout checks over 20. All parts run, and make fails where one fails
 signoff: views
 	$(MAKE) eco-layout || { $(MAKE) -k signoff-release; exit 1; }
-	$(MAKE) -k -j 2 signoff-release signoff-eco
+	$(MAKE) -k signoff-release; release=$$?; $(MAKE) -k signoff-eco && test $$release -eq 0
 
 signoff-release:
 	$(MAKE) -k signoff-run signoff-checks integration
@@ -83,9 +84,10 @@ ECO_CHECKS = CHECKS_FLOW=build/eco/flow CHECKS_DESIGN=build/eco/design.json CHEC
 eco-signoff-checks:
 	$(ECO_CHECKS) $(MAKE) -C signoff/checks all ODB=build/eco/flow/final.odb
 
-# the release bars on both blocks, each in a folder of its own
+# the release bars on both blocks, each in a folder of its own, one after
+# the other for memory
 release:
-	$(MAKE) -k -j 2 release-msec_tx release-msec_tx_eco
+	$(MAKE) -k release-msec_tx release-msec_tx_eco
 
 release-msec_tx release-msec_tx_eco: release-%:
 	signoff run signoff/$*.toml --release -j 8 --out build/release/$*
