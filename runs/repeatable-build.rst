@@ -83,7 +83,9 @@ Fix
 optimize_mirroring is dropped from the placement and clock-tree stages
 (commit 31d219b). It shortened the half-perimeter wire length by 1.4% at
 placement and 1.5% after the clock tree (DPL-0023 in release-2's logs).
-This is the one change to release 1.0's scripts. Release 1.0's layout is
+This first form of the fix was replaced by the one under Mirroring in a
+session of its own below, which is the one change to release 1.0's
+scripts. Release 1.0's layout is
 from now on the one that this flow gives, and it is signed off again on a
 clean build (run record Release 1.1 build and sign-off).
 
@@ -172,6 +174,32 @@ timing ECO needs a repair that stays within the routing it starts from
 (on extracted parasitics, on the few endpoints below 0) and a stop on a
 router count above 0; either is a second change to release 1.0's
 scripts.
+
+Mirroring in a session of its own
+---------------------------------
+
+The fix is revised so that release 1.0's scripts keep their one change and
+the routed layout keeps the mirrored cells' shorter wiring: placement and
+the clock-tree repair write their databases before optimize_mirroring
+(place_legal.odb, cts_legal.odb), and flow/mirror.tcl reads each from disk
+in a session of its own, runs optimize_mirroring and check_placement, and
+writes place.odb and cts.odb (commit e5e8354). Dropping the command had
+cost 1.4% and 1.5% of the half-perimeter wire length, and release11, the
+clean build without it, routed at -13.8 ps where the two earlier builds
+with it routed at +3.0 ps and -1.8 ps.
+
+flow/mirror.tcl was run at eight threads on release11's place.odb, which
+is the placement stage's output before mirroring, three times (runs a, b,
+e), and on release11's cts.odb, the tree repair's output before mirroring,
+twice (runs c, d). The DEF digests were equal within each set:
+01581032d6e0d3af for placement and 2c29d0a5348354e7 for the tree, so
+mirroring on a database read from disk repeats on this machine. It took
+about 24 s a run and shortened the half-perimeter wire length by 1.4% at
+placement and 1.5% at the tree (DPL-0023).
+
+Run release12 is ``make signoff release`` in a fresh clone of commit
+3710789, which carries this fix, with an empty build folder and HOME, at
+eight threads (run record Release 1.1 build and sign-off).
 
 Not run
 -------
