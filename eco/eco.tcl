@@ -504,14 +504,53 @@ if {$setup_estimate < $setup_floor || $hold_estimate < $hold_floor} {
     unset_dont_touch [get_nets *]
 }
 
+# the release's fill goes before the route, as in release 1.0's own timing
+# ECO: the router chooses pin access points for each run of abutting cells,
+# and the release was routed before it was filled, so with the fill in
+# place its cells would be grouped otherwise than their wiring was made for
+set fill_left 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        incr fill_left
+    }
+}
+remove_fillers
+incr fill_removed $fill_left
+puts "$fill_left more fill cells removed before the route"
+
 # detailed route on the whole database, as release 1.0's own timing ECO
 # routes: the router keeps the wiring that it finds, routes the nets left
 # without wires, and judges every rule against every net. A scratch route
 # with the other nets written as special nets took a third of the memory,
 # but the router does not judge corner spacing against special nets, and
-# sign-off's routing check found 92 such pairs on M2 and M3 in its result
+# sign-off's routing check found 92 such pairs on M2 and M3 in its result.
+# The router can stop on a pin of an untouched net that has no access point
+# beside a new cell (DRT-1231); that net then loses its wires too and the
+# route runs again
 set start [clock seconds]
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+set access_nets {}
+for {set round 1} {1} {incr round} {
+    set log $out/eco_route_$round.log
+    if {![catch {tee -file $log [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1]} message]} break
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {$round >= 4 || ![regexp -line {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+        error "detailed route, round $round: $message (see $log)"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+        error "the router names pin $inst_name/$pin_name, which is on no net of the database"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] eq "NULL" || [$net getName] in $access_nets} {
+        error "pin $inst_name/$pin_name still has no access point with its net [$net getName] unwired"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend access_nets [$net getName]
+    lappend changed_nets [$net getName]
+    puts "route round $round stopped: pin $inst_name/$pin_name has no access point, so its net [$net getName] is routed afresh"
+}
 set route_seconds [expr {[clock seconds] - $start}]
 if {![file exists $out/eco_drc.rpt]} {
     error "the router wrote no violation report"
@@ -539,10 +578,8 @@ close $file
 set moved_wires [expr {$rerouted - [llength $changed_nets]}]
 puts "nets rerouted $rerouted: [llength $changed_nets] whose pins the ECO changed, $moved_wires more that the router moved"
 
-# the release's rows were full, so every gap is the ECO's and is filled
-# here; the placer's filler_placement does not see the fill in the rows
-# and fills them all again
-puts "[fill_gaps [row_gaps] eco_FILLER_] fillers placed in the gaps"
+# fill as release 1.0's flow fills, after the route
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 if {[llength [row_gaps]]} {
     error "rows have gaps left after the fill"
 }
@@ -559,9 +596,7 @@ set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isFiller]} {
-        if {![info exists fill_before($name)]} {
-            incr fill_added
-        }
+        incr fill_added
         continue
     }
     if {![dict exists $cells_before $name]} continue
@@ -605,8 +640,9 @@ puts $report "cells removed [llength $removed]"
 puts $report "cells resized $resized"
 puts $report "cells moved $moved"
 puts $report "new cells resized or added by repair $repaired"
-puts $report "fill cells removed $fill_removed, added $fill_added"
-puts $report "nets rerouted $rerouted, of them with pins changed [llength $changed_nets]"
+puts $report "fill cells removed $fill_removed (all of the release's), added $fill_added"
+puts $report "nets rerouted $rerouted, of them with pins changed or without access [llength $changed_nets]"
+puts $report "nets routed afresh for a pin without access point [llength $access_nets]: $access_nets"
 puts $report "detailed route seconds $route_seconds"
 close $report
 puts [exec cat $out/eco_changes.rpt]
