@@ -261,6 +261,46 @@ spacing and 8 minimum width) between nets that the ECO does not touch.
 Sign-off's routing check passed signoff-3 on the tiles that it routed,
 so those markers are listed here as seen and not judged.
 
+Route on the whole database
+---------------------------
+
+The stage was then changed to route as release 1.0's own timing ECO does:
+the router on the whole database, keeping the wiring it finds and routing
+the nets left without wires (commit fc817fc), so that every rule is judged
+against every net. Two runs on signoff-3's database, at eight threads:
+
+* eco7 (fc817fc, the release's fill in place): the router's pin access
+  took 5 minutes, its first two iterations 15 minutes each at up to 33.6
+  GB with 1,086 and 230 violations, and in the third it stopped with
+  ``[ERROR DRT-1231] Pin u_sa_table.pn_next\[1\]$_DFFE_PP_/SE does not
+  have access point``. That flop abuts two new cells (eco__157682_ and
+  eco__157696_). 202 cells of the release abut a new cell, with 410
+  signal nets among them.
+* eco8 (f415b3e): the release's fill taken out before the route (the
+  router chooses access points for each run of abutting cells, and the
+  release was routed before it was filled), and a net whose pin the router
+  names in DRT-1231 unwired and routed again. The first round stopped on
+  the same pin after two iterations (1,086 and 230 violations); the stage
+  unwired its scan-enable net (net25730) and routed again: 1,283, 431,
+  395, 215 and then 207 violations in every iteration to the 64th, where
+  iterations 5 to 64 took no time. The route took 4,316 s in all, and the
+  stage stopped on the 207 violations (35 shorts, 68 metal spacing, 76
+  EOL keep-out, 21 EOL spacing, 6 cut spacing, 1 cut short). 163 of them
+  name a net that the ECO made or unwired; 54 lie outside the region of
+  the new cells (x 10 to 40 um, y 48 to 62 um), some between untouched
+  nets, as around clock nets at 73.6 56.8 um and 82.0 40.5 um.
+
+So the router on the whole routed database does not reach a clean result
+for this change on signoff-3's database, where the scratch route with the
+other nets held as special nets reached 0 violations but left corner
+spacing unjudged. A third form was tried on eco-dev-4's scratch inputs:
+every held net kept as a regular net whose wiring is FIXED, with guides for
+the changed nets only, so that the router judges every rule against the
+held wiring without taking it. At 6 threads its first iteration reached
+10% with 0 violations at 13.7 GB, and the kernel ended it at 20 GB for
+lack of memory beside release12's detailed route; it has not run to its
+end.
+
 Not run
 -------
 
