@@ -199,7 +199,39 @@ placement and 1.5% at the tree (DPL-0023).
 
 Run release12 is ``make signoff release`` in a fresh clone of commit
 3710789, which carries this fix, with an empty build folder and HOME, at
-eight threads (run record Release 1.1 build and sign-off).
+eight threads, started at 10:56. It was held twice with SIGSTOP while
+development runs needed the memory (42 minutes in its detailed route, then
+from the start of its timing ECO), which changes no result. Its figures on
+the flow's estimates and extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - stage
+     - release12
+     - release-2
+   * - placement, after mirroring
+     - DEF digest 01581032d6e0d3af
+     - 01581032d6e0d3af
+   * - clock-tree repair (cts.odb)
+     - 3dc4bb648bd901bc
+     - 121d99684329cbb2
+   * - global route and repair
+     - +16.8 ps setup, +15.0 ps hold, no overflow; 93041da3470c418a
+     - +16.8 ps, +15.0 ps; 93041da3470c418a
+   * - detailed route
+     - 0 violations, +4.2 ps setup at SS, +7.0 ps hold at FF;
+       98559cab317aa8c5
+     - +3.0 ps, +6.8 ps; 89ba6c1061c51cc8
+
+Placement now gives release-2's database byte for byte, the digest that
+flow/mirror.tcl gave on release11's placement. The tree's repair differs
+from release-2's, whose mirroring was one draw of the varying command, yet
+the global-route databases' DEFs are equal again. The detailed routes
+differ: a DEF holds no routing guides, so the guides may differ where the
+DEFs agree, or the router may not repeat; a second detailed route from one
+global-route database has not run, so which is not known.
 
 Not run
 -------
