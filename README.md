@@ -11,50 +11,49 @@ macros.
 
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: release 1.0 was signed off (SIGNOFF PASS, run signoff-3), but
-the repeatable flow does not yet finish its layout again. Release 1.1, the
-threshold event change made as an ECO, is not signed off.**
+**Status: release 1.0 was signed off (SIGNOFF PASS, run signoff-3). The
+repeatable flow's clean build of it, run release12, had routed with 0
+violations at the last update of this file; release 1.1, the threshold
+event change made as an ECO, is not signed off.**
 
 * Release 1.0: run signoff-3 gave `SIGNOFF PASS msec_tx: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own
   checks passed (run record Release build and sign-off). Its layout came
   from run release-2, a clean `make signoff` of commit 7fd54c1, followed by
   the ECO round of commit fb0d2d9 in the same build folder. Every figure in
-  the table below comes from signoff-3.
-* A clean build does not repeat that layout. The clock-tree stage's
-  optimize_mirroring flipped a different set of cells on each run (run
-  record Repeatable build). Commit 31d219b drops the command from the
-  placement and clock-tree stages. This is the one change to release
-  1.0's scripts. Two clean builds of the fixed flow here (rebuild2 of
-  31d219b, release11 of f4bba2c) gave the same DEF digest at every stage
-  from the floorplan through global route and repair. A second detailed
-  route has not run, so that stage's repeat is not shown.
-* release11, the clean `make signoff release` of f4bba2c, routed with 0
-  violations at -13.8 ps setup (SS) and +1.1 ps hold (FF) on the flow's
-  extraction. Release 1.0's timing ECO (flow/eco.tcl) then repaired 508
-  endpoints on global-route estimates, rerouted 3,918 nets and stopped on
-  `[ERROR GRT-0116] Global routing finished with congestion`, so `make
-  signoff` fails there and release 1.0's layout under the repeatable flow
-  is neither finished nor signed off. release-2 needed no such repair.
-  A trial with the incremental global route allowed to end congested
-  routed every signal net again and was left with 8,473 router
-  violations; it is not committed (run record Repeatable build).
+  the targets table comes from signoff-3.
+* Repeatable base: optimize_mirroring flipped a different set of cells on
+  each run in the session that made a repair, so a clean build did not
+  repeat the layout. It now runs in a session of its own on the database
+  read from disk (flow/mirror.tcl, commit e5e8354), where it repeated in
+  three runs on a placement and two on a tree. This is the one change to
+  release 1.0's scripts; it replaces the first fix (31d219b), which
+  dropped the command and whose clean build release11 routed at -13.8 ps,
+  after which release 1.0's timing ECO stopped on congestion (run record
+  Repeatable build).
+* release12 is `make signoff release` in a fresh clone of commit 3710789,
+  with an empty build folder and HOME, at 8 threads. Its placement equals
+  release-2's database byte for byte, global route and repair gave
+  release-2's figures (+16.8 ps setup, +15.0 ps hold) and DEF digest, and
+  the detailed route ended with 0 violations at +4.2 ps setup (SS) and
+  +7.0 ps hold (FF) on the flow's extraction, where release-2 had +3.0 ps
+  and +6.8 ps; the routed databases differ. The rest of release12 had not
+  finished at this update.
 * Release 1.1 raises the threshold event past the threshold as well as at
   it (interface document, Registers). The RTL, model and bench changes are
   patches in eco/, applied to a copy. The new bench run fails on release
   1.0's RTL and passes on the patched RTL, and coverage and mutants hold
-  their bars (run record Threshold event bench). The ECO stage ran to its
-  end on signoff-3's database (run eco-dev-4: 316 cells added, 80 removed,
-  none resized or moved, 615 nets rerouted, func setup at SS +3.5 to +5.0
-  ps on the flow's extraction). With the 80 removed cells under [frozen]
-  except, the whole `signoff run` of msec_tx_eco on that database gave 27
-  passed (frozen, equiv, rtl, gatesim, bench, coverage, mutants, slack,
-  goals among them) and failed routing and drc: the new wiring meets held
-  wiring corner to corner closer than the 20 nm rule of M2 and M3, which
-  the router does not judge against the special nets that stand for held
-  wiring in the ECO's route. The stage now checks for this and stops; no
-  way tried to route clear of it has worked yet (run record Threshold ECO
-  on the routed database).
+  their bars (run record Threshold event bench). The ECO stage's cone
+  transplant, sweep and placement work (run eco-dev-4 on signoff-3's
+  database: 316 cells added, 80 removed, none resized or moved). Its
+  routing of the changed nets is open. Held as special nets in a scratch
+  route, the held wiring was not judged for corner spacing, and the
+  sign-off of that database failed routing and drc on 92 such pairs. The
+  router on the whole routed database, as release 1.0's own timing ECO
+  routes, stayed at 207 violations (run eco8), which is what the committed
+  stage does. Held as FIXED regular wiring, it was at 102 violations after
+  two iterations at the last update (run record Threshold ECO on the routed
+  database).
 * One clean `make signoff` of a release 1.1 commit that builds and signs
   off both blocks, followed by `make release`, is still the open step.
 
@@ -62,8 +61,8 @@ threshold event change made as an ECO, is not signed off.**
 
 These are release 1.0's figures from run signoff-3 (run record Release
 build and sign-off), unless the last column says otherwise. A clean build
-of the current flow gives a different layout, which is not finished yet
-(release11 above).
+of the current flow gives a different routed layout (release12 above),
+whose sign-off figures are not in yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -140,8 +139,8 @@ scan chains, power and the static drop.
   before and after) are the development run's on signoff-3's database, in
   the run record Threshold ECO on the routed database. Its sign-off there
   failed routing and drc on corner spacing between the new and the held
-  wiring, which the stage now checks and stops on. Neither block has a
-  clean sign-off of this commit.
+  wiring, and the route of the changed nets has not yet reached a clean
+  result another way. Neither block has a clean sign-off of this commit.
 
 ### Release 1.0
 
@@ -186,20 +185,19 @@ Nothing is on the pending list. These stand as written notes.
 | surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
-| clean build of the release 1.1 commit | not done: release11 (clean clone of f4bba2c) stopped at release 1.0's timing ECO on GRT-0116 congestion, and the ECO stage's route leaves corner-spacing misses; `make release` has not run on a build of the current flow |
-| release 1.0's timing ECO on the repeatable layout | repairs 508 endpoints on global-route estimates and stops on congestion; with the congestion allowed, its full reroute kept 8,473 violations, and the script wrote that database, as it checks for wires and not for the router's count (run record Repeatable build); any change to flow/eco.tcl would be a second change to release 1.0's scripts |
-| repeatability | the fixed flow gives the same databases from the floorplan through global route and repair in two clean builds on this machine; detailed routing, the timing ECO and finishing were not run twice, and no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | on signoff-3's database: 316 cells added, 80 removed, 615 nets rerouted, func setup +3.5 to +5.0 ps at SS; whole sign-off of that database: 27 passed, routing and drc failed on corner spacing between new and held wiring; releasing the held nets does not converge, and the stage now stops on the corner check (run record Threshold ECO on the routed database) |
-| held clock nets in the ECO's route | their double-spacing rule is not kept around the held shapes; only the sign-off's drc would show a breach |
+| clean build of the release 1.1 commit | not done: release12 (clean clone of 3710789) rebuilds release 1.0 with the repeatable flow, but its ECO stage is the whole-database route, which stays at 207 router violations on signoff-3's database; `make release` has not run on a build of the current flow |
+| repeatability | placement and the tree's repair with mirroring in a session of its own repeat on this machine, and release12's placement and global route equal release-2's; detailed routing, the timing ECO and finishing were not run twice from one input, and no stage was run on a second machine (run record Repeatable build) |
+| ECO stage | cone transplant, sweep and placement run on signoff-3's database; the route of the changed nets does not yet reach a clean result: held as special nets it misses corner spacing, on the whole database it stays at 207 violations, and with the held wiring FIXED it has not run to its end (run record Threshold ECO on the routed database) |
+| release 1.0's timing ECO | on release11's layout (the first fix) it repaired 508 endpoints and stopped on congestion, and a trial that allowed the congestion wrote a database with 8,473 router violations, since the script checks for wires and not for the router's count; that weakness of the script stands |
 | drt::check_drc markers on release 1.0 | on signoff-3's final database, drt::check_drc over one box of the die reported 208 markers between nets (20 corner spacing, 32 metal spacing, 135 EOL keep-out, 13 EOL spacing, 8 minimum width) that sign-off's routing check did not report in the tiles it ran; not investigated |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff` for both configurations (release 1.1's on the patched copy, with its model tests, the undriven-net guard's negative case and the corner check's test), the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff` for both configurations (release 1.1's on the patched copy, with its model tests, the undriven-net guard's negative case and the rerouted-net count's test), the flow through placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement with scan stitching |
-| `make signoff` | release 1.0 through every stage to GDS and its views, then its whole `signoff run`, own checks and integration report beside release 1.1's ECO, views and the same checks, each `signoff run` with `--record`, so that it rewrites its own rows of runs/signoff.csv; fails where one fails |
+| `make signoff` | release 1.0 through every stage to GDS and its views, then release 1.1's ECO stage, then release 1.0's whole `signoff run`, own checks and integration report, then release 1.1's views and the same checks, one at a time for memory, each `signoff run` with `--record`, so that it rewrites its own rows of runs/signoff.csv; fails where one fails |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (one corner a session), final netlist, SPEF and the SDC of each mode, in build/flow/ |
 | `make integration` | clock insertion delay at SS, TT and FF, die, pins by edge and layer, supply pins and obstructions of the final database, in build/flow/integration.rpt |
 | `make -C signoff/checks negative` | each own check on a broken input, where it must fail |
@@ -208,9 +206,9 @@ Nothing is on the pending list. These stand as written notes.
 | `make eco-synth`, `make eco-layout` | release 1.1: the patched copy in build/eco/src and its synthesis with the undriven-net guard, then the ECO stage on release 1.0's final database, in build/eco/flow/ |
 | `make eco-views`, `make eco-compare-views` | the ECO's views, and their outline and pins compared with release 1.0's (a LEF with one pin moved must fail) |
 | `make eco-excerpts RUN=name` | after a whole sign-off run of release 1.1: runs/worst_paths_eco.rpt, runs/final_eco.png and runs/threshold_compare.rpt (the paths into the changed register before and after the ECO) |
-| `make eco-corners-test` | the ECO stage's corner check on inputs written for it, where it must name one held net and no other |
+| `make eco-rerouted-test` | the count of nets whose wiring differs from the release's, on DEFs written for it: it must name the one net moved, none for a DEF against itself, and stop on a DEF cut short |
 | `make eco-undriven-negative` | the guard on an RTL that reads a net nobody drives, where synthesis must stop |
-| `make release` | the release bars of both configurations, side by side, in build/release/ |
+| `make release` | the release bars of both configurations, one after the other, in build/release/ |
 | `make digests` | a DEF digest of each stage's database, to compare two builds |
 | `make -C tests/unit` | unit benches of the AES unit, S-box, GHASH, CRC-32, control plane and data path |
 | `python3 -m model.msec --selftest` | the reference model against the IEEE 802.1AE XPN-256 vectors |
