@@ -223,3 +223,33 @@ macros.
      - 0
      - 12,431
      - repeatable-build
+   * - eco7
+     - fc817fc (ECO on signoff-3's database, whole-database route, fill in place)
+     - ECO stage; the route stopped on DRT-1231 in its third iteration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,086 then 230 router violations
+     - n/a
+     - threshold-eco
+   * - eco8
+     - f415b3e (ECO on signoff-3's database, whole-database route, fill out)
+     - ECO stage; the route stayed at 207 violations to its 64th iteration and the stage stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 207 router violations
+     - n/a
+     - threshold-eco
+   * - release12
+     - 3710789 (clean clone)
+     - clean build through detailed route (then held for development runs)
+     - +4.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,396
+     - repeatable-build
