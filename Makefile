@@ -1,7 +1,7 @@
 FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds lef liberty views integration loop-exceptions loop-exceptions-negative
 
 # release 1.1, an ECO on release 1.0's final database
-ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-compare-views eco-undriven-negative eco-rerouted-test
+ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-compare-views eco-undriven-negative eco-rerouted-test eco-hold-test
 
 .PHONY: $(FLOW_TARGETS) $(ECO_TARGETS) clean ci ci-unit ci-function ci-eco ci-place ci-early ci-check \
 	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release release-msec_tx release-msec_tx_eco excerpts eco-excerpts digests
@@ -38,7 +38,7 @@ ci-function:
 
 # the ECO's patched copy: its model and model tests, its synthesis guard,
 # which must stop on an undriven net, and its bench, coverage and mutants
-ci-eco: eco-undriven-negative eco-rerouted-test
+ci-eco: eco-undriven-negative eco-rerouted-test eco-hold-test
 	cd build/eco/src && python3 -m model.msec --selftest
 	cd build/eco/src && python3 -m unittest discover -s tests/model
 	signoff run signoff/msec_tx_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/eco_function

@@ -11,7 +11,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv model/*.py tb/Makefile
 	design.json flow/synth.tcl
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))) flow/clock_gate.v
 
-.PHONY: eco-src eco-synth eco-undriven-negative eco-rerouted-test eco-layout eco-finish eco-views eco-integration eco-compare-views
+.PHONY: eco-src eco-synth eco-undriven-negative eco-rerouted-test eco-hold-test eco-layout eco-finish eco-views eco-integration eco-compare-views
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_OUT)/synth.v
@@ -69,6 +69,21 @@ eco-rerouted-test:
 	test -z "$$(python3 eco/rerouted.py $(REROUTED_TEST)/before.def $(REROUTED_TEST)/before.def)"
 	if python3 eco/rerouted.py $(REROUTED_TEST)/before.def $(REROUTED_TEST)/cut.def; then \
 		echo "a DEF cut short passed"; exit 1; fi
+
+# the held route's DEF on inputs written for it: the net not changed gets
+# FIXED wiring, the changed one keeps ROUTED and alone keeps its guide, and
+# a DEF cut short stops it
+HOLD_TEST = eco/tests/hold
+eco-hold-test:
+	@mkdir -p $(ECO)
+	python3 eco/hold.py hold $(HOLD_TEST)/routed.def $(HOLD_TEST)/routed.guide $(HOLD_TEST)/changed.txt \
+		$(ECO)/hold_test.def $(ECO)/hold_test.guide
+	grep -A1 "^- n1 " $(ECO)/hold_test.def | grep -q "+ FIXED M2"
+	grep -A1 "^- n2 " $(ECO)/hold_test.def | grep -q "+ ROUTED M2"
+	test "$$(grep -c '^n[0-9]' $(ECO)/hold_test.guide)" = 1
+	grep -q "^n2$$" $(ECO)/hold_test.guide
+	if python3 eco/hold.py hold $(HOLD_TEST)/cut.def $(HOLD_TEST)/routed.guide $(HOLD_TEST)/changed.txt \
+		$(ECO)/hold_cut.def $(ECO)/hold_cut.guide; then echo "a DEF cut short passed"; exit 1; fi
 
 # the ECO on release 1.0's final database
 ECO_REGISTERS ?= u_sa_table.threshold_match

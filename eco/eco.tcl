@@ -504,67 +504,190 @@ if {$setup_estimate < $setup_floor || $hold_estimate < $hold_floor} {
     unset_dont_touch [get_nets *]
 }
 
-# the release's fill goes before the route, as in release 1.0's own timing
-# ECO: the router chooses pin access points for each run of abutting cells,
-# and the release was routed before it was filled, so with the fill in
-# place its cells would be grouped otherwise than their wiring was made for
-set fill_left 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-        incr fill_left
+# detailed route in a scratch session from the DEF, in which every routed
+# net but the changed ones keeps its wiring as FIXED and has no guide, so
+# the router judges every rule against it and does not take it; the new
+# wiring is then copied back net by net. (Held as special nets, as before,
+# the held wiring was not judged for corner spacing, and sign-off's routing
+# check found 92 such pairs on M2 and M3; the router on the whole routed
+# database stayed at 207 violations.)
+set tech [[ord::get_db] getTech]
+# a held wire can block the pins of a new cell beside it: the held nets
+# named in the router's remaining violations are released and the route
+# runs again
+set route_seconds 0
+set released {}
+# the first rounds stop early, since every round starts the router afresh;
+# the last runs to the router's own end
+set iterations 5
+set violations -1
+for {set round 1} {$round <= 6} {incr round} {
+    set file [open $out/eco_changed_nets.txt w]
+    puts $file [join $changed_nets "\n"]
+    close $file
+    write_def $out/eco_route.def
+    write_guides $out/eco_route.guide
+    exec python3 eco/hold.py hold $out/eco_route.def $out/eco_route.guide $out/eco_changed_nets.txt \
+        $out/eco_route_held.def $out/eco_route_held.guide
+    file delete $out/eco_drc.rpt
+    set start [clock seconds]
+    set failed [catch {exec env ROUTE_ITERATIONS=$iterations openroad -no_init -exit -threads $::env(THREADS) eco/route.tcl \
+        > $out/eco_route_$round.log 2>@1}]
+    set route_seconds [expr {$route_seconds + [clock seconds] - $start}]
+    # the router stops on a pin without access point (DRT-1231): that pin's
+    # net is released and the route runs again
+    if {$failed} {
+        set file [open $out/eco_route_$round.log]
+        set text [read $file]
+        close $file
+        if {![regexp -line {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+            error "the router stopped in round $round (see $out/eco_route_$round.log)"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "the router names pin $inst_name/$pin_name, which is on no net of the database"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[$net getName] in $changed_nets || [$net getWire] eq "NULL"} {
+            error "pin $inst_name/$pin_name has no access point although its net [$net getName] is routed afresh"
+        }
+        odb::dbWire_destroy [$net getWire]
+        lappend released [$net getName]
+        lappend changed_nets [$net getName]
+        puts "route round $round stopped: pin $inst_name/$pin_name has no access point, its held net [$net getName] is released"
+        continue
     }
-}
-remove_fillers
-incr fill_removed $fill_left
-puts "$fill_left more fill cells removed before the route"
-
-# detailed route on the whole database, as release 1.0's own timing ECO
-# routes: the router keeps the wiring that it finds, routes the nets left
-# without wires, and judges every rule against every net. A scratch route
-# with the other nets written as special nets took a third of the memory,
-# but the router does not judge corner spacing against special nets, and
-# sign-off's routing check found 92 such pairs on M2 and M3 in its result.
-# The router can stop on a pin of an untouched net that has no access point
-# beside a new cell (DRT-1231); that net then loses its wires too and the
-# route runs again
-set start [clock seconds]
-set access_nets {}
-for {set round 1} {1} {incr round} {
-    set log $out/eco_route_$round.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1]} message]} break
-    set file [open $log]
+    if {![file exists $out/eco_drc.rpt]} {
+        error "the router wrote no violation report"
+    }
+    file copy -force $out/eco_drc.rpt $out/eco_drc_$round.rpt
+    set file [open $out/eco_drc.rpt]
     set text [read $file]
     close $file
-    if {$round >= 4 || ![regexp -line {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
-        error "detailed route, round $round: $message (see $log)"
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    puts "route round $round: $violations violations, [expr {[clock seconds] - $start}] s"
+    if {$violations == 0} break
+    foreach name $changed_nets {
+        set is_changed($name) 1
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-        error "the router names pin $inst_name/$pin_name, which is on no net of the database"
+    set blocking {}
+    foreach {-> names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach name [regexp -all -inline {\S+} $names] {
+            regsub {^net:} $name {} name
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [info exists is_changed($name)] || $name in $blocking} continue
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            lappend blocking $name
+        }
     }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {[$net getWire] eq "NULL" || [$net getName] in $access_nets} {
-        error "pin $inst_name/$pin_name still has no access point with its net [$net getName] unwired"
+    if {![llength $blocking]} {
+        if {$iterations ne ""} {
+            set iterations ""
+            puts "violations among the changed nets alone: the route runs again to the router's own end"
+            continue
+        }
+        error "the router leaves $violations violations among the changed nets (see $out/eco_drc.rpt)"
     }
-    odb::dbWire_destroy [$net getWire]
-    lappend access_nets [$net getName]
-    lappend changed_nets [$net getName]
-    puts "route round $round stopped: pin $inst_name/$pin_name has no access point, so its net [$net getName] is routed afresh"
+    foreach name $blocking {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    lappend released {*}$blocking
+    lappend changed_nets {*}$blocking
+    puts "[llength $blocking] held nets released: $blocking"
 }
-set route_seconds [expr {[clock seconds] - $start}]
-if {![file exists $out/eco_drc.rpt]} {
-    error "the router wrote no violation report"
+if {$violations != 0} {
+    error "the router leaves violations or did not finish in six rounds (see $out/eco_drc.rpt and $out/eco_route_*.log)"
 }
-set file [open $out/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
+exec python3 eco/hold.py wiring $out/eco_route_routed.def $out/eco_changed_nets.txt > $out/eco_wiring.txt
+
+# the routed text of one net, from ROUTED to the semicolon, as its new wire
+proc encode_wiring {net text} {
+    global block tech
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $text]]
+    set index 0
+    while {$index < [llength $tokens]} {
+        set token [lindex $tokens $index]
+        incr index
+        switch -- $token {
+            ROUTED - NEW {
+                set layer [$tech findLayer [lindex $tokens $index]]
+                if {$layer eq "NULL"} {
+                    error "[$net getName]: unknown layer [lindex $tokens $index]"
+                }
+                incr index
+                set rule NULL
+                if {[lindex $tokens $index] eq "TAPER"} {
+                    incr index
+                } elseif {[$net getNonDefaultRule] ne "NULL"} {
+                    set rule [[$net getNonDefaultRule] getLayerRule $layer]
+                }
+                if {$rule ne "NULL"} {
+                    $encoder newPath $layer ROUTED $rule
+                } else {
+                    $encoder newPath $layer ROUTED
+                }
+            }
+            ( {
+                set end [lsearch -start $index -exact $tokens )]
+                lassign [lrange $tokens $index [expr {$end - 1}]] first second extension
+                set index [expr {$end + 1}]
+                if {$first ne "*"} {
+                    set x $first
+                }
+                if {$second ne "*"} {
+                    set y $second
+                }
+                if {$extension ne ""} {
+                    $encoder addPoint $x $y $extension
+                } else {
+                    $encoder addPoint $x $y
+                }
+            }
+            RECT {
+                set end [lsearch -start $index -exact $tokens )]
+                $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$end - 1}]]
+                set index [expr {$end + 1}]
+            }
+            ";" {}
+            default {
+                set via [$tech findVia $token]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } elseif {[set via [$block findVia $token]] ne "NULL"} {
+                    $encoder addVia $via
+                } else {
+                    error "[$net getName]: unknown via or keyword $token in its wiring"
+                }
+            }
+        }
+    }
+    $encoder end
+}
+set file [open $out/eco_wiring.txt]
+set wired 0
+foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name routing
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the router wired $name, which is not in the database"
+    }
+    if {$routing eq ""} continue
+    encode_wiring $net $routing
+    incr wired
+}
 close $file
-puts "detailed route: $violations violations left after $route_seconds s"
-if {$violations > 0} {
-    error "the router leaves $violations violations (see $out/eco_drc.rpt)"
-}
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
+puts "detailed route: $route_seconds s for [llength $changed_nets] changed nets, $wired wired"
+
 write_db $out/eco_routed.odb
 
 # every net whose wiring is not the release's, whether the ECO changed its
@@ -578,8 +701,10 @@ close $file
 set moved_wires [expr {$rerouted - [llength $changed_nets]}]
 puts "nets rerouted $rerouted: [llength $changed_nets] whose pins the ECO changed, $moved_wires more that the router moved"
 
-# fill as release 1.0's flow fills, after the route
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# the release's rows were full, so every gap is the ECO's and is filled
+# here; the placer's filler_placement does not see the fill in the rows
+# and fills them all again
+puts "[fill_gaps [row_gaps] eco_FILLER_] fillers placed in the gaps"
 if {[llength [row_gaps]]} {
     error "rows have gaps left after the fill"
 }
@@ -596,7 +721,9 @@ set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isFiller]} {
-        incr fill_added
+        if {![info exists fill_before($name)]} {
+            incr fill_added
+        }
         continue
     }
     if {![dict exists $cells_before $name]} continue
@@ -640,9 +767,9 @@ puts $report "cells removed [llength $removed]"
 puts $report "cells resized $resized"
 puts $report "cells moved $moved"
 puts $report "new cells resized or added by repair $repaired"
-puts $report "fill cells removed $fill_removed (all of the release's), added $fill_added"
-puts $report "nets rerouted $rerouted, of them with pins changed or without access [llength $changed_nets]"
-puts $report "nets routed afresh for a pin without access point [llength $access_nets]: $access_nets"
+puts $report "fill cells removed $fill_removed, added $fill_added"
+puts $report "nets rerouted $rerouted, of them with pins changed or released [llength $changed_nets]"
+puts $report "held nets released [llength $released]"
 puts $report "detailed route seconds $route_seconds"
 close $report
 puts [exec cat $out/eco_changes.rpt]

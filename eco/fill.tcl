@@ -102,15 +102,21 @@ proc fill_gaps {gaps prefix} {
 # each cell to the free stretch of a row nearest its target (the cell's
 # centre), on the site grid, in the order given; the detailed placer is not
 # used, since instances created after it ran in the ECO's session were lost
-# from the database. Returns the largest move in database units, or -1
-# when a cell found no stretch within the rows searched
+# from the database. A cell keeps one site clear of every placed cell that
+# is not fill, so that no cell of the release abuts a new one: the router
+# chooses pin access for each run of abutting cells, and a release flop
+# that two new cells abutted lost the access point of a pin (DRT-1231).
+# Returns the largest move in database units, or -1 when a cell found no
+# stretch within the rows searched
 proc place_in_gaps {insts targets {rows_searched 8}} {
     set block [ord::get_db_block]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     set free {}
     foreach gap [row_gaps] {
-        lassign $gap bottom low high
-        dict lappend free $bottom [list $low $high]
+        lassign $gap bottom low high left right
+        set left_held [expr {$left ne "" && ![string match FILLER* $left]}]
+        set right_held [expr {$right ne "" && ![string match FILLER* $right]}]
+        dict lappend free $bottom [list $low $high $left_held $right_held]
     }
     set row_of {}
     foreach row [$block getRows] {
@@ -126,8 +132,7 @@ proc place_in_gaps {insts targets {rows_searched 8}} {
             set dy [expr {abs($bottom + $height / 2.0 - $target_y)}]
             if {$dy > $rows_searched * $height} continue
             foreach stretch $stretches {
-                lassign $stretch low high
-                if {$high - $low < $width} continue
+                lassign $stretch low high left_held right_held
                 set row ""
                 foreach candidate [dict get $row_of $bottom] {
                     set box [$candidate getBBox]
@@ -137,42 +142,47 @@ proc place_in_gaps {insts targets {rows_searched 8}} {
                 }
                 if {$row eq ""} continue
                 set site [[$row getSite] getWidth]
+                set first [expr {$left_held ? $low + $site : $low}]
+                set last [expr {$right_held ? $high - $site : $high}]
+                if {$last - $first < $width} continue
                 set origin [[$row getBBox] xMin]
                 set x [expr {$target_x - $width / 2.0}]
-                set x [expr {max($low, min($high - $width, $x))}]
+                set x [expr {max($first, min($last - $width, $x))}]
                 set x [expr {$origin + int(round(($x - $origin) / $site)) * $site}]
-                if {$x < $low} {
+                if {$x < $first} {
                     incr x $site
                 }
-                if {$x + $width > $high} {
+                if {$x + $width > $last} {
                     incr x -$site
                 }
-                if {$x < $low} continue
+                if {$x < $first} continue
                 set cost [expr {abs($x + $width / 2.0 - $target_x) + $dy}]
                 if {$best eq "" || $cost < [lindex $best 0]} {
-                    set best [list $cost $bottom $low $high $x $row]
+                    set best [list $cost $bottom $stretch $x $row]
                 }
             }
         }
         if {$best eq ""} {
             return -1
         }
-        lassign $best cost bottom low high x row
+        lassign $best cost bottom chosen x row
+        lassign $chosen low high left_held right_held
         $inst setOrient [$row getOrient]
         $inst setLocation $x $bottom
         $inst setPlacementStatus PLACED
         set largest [expr {max($largest, $cost)}]
+        # the new cell may abut the next new cell
         set stretches {}
         foreach stretch [dict get $free $bottom] {
-            if {$stretch ne [list $low $high]} {
+            if {$stretch ne $chosen} {
                 lappend stretches $stretch
                 continue
             }
             if {$x > $low} {
-                lappend stretches [list $low $x]
+                lappend stretches [list $low $x $left_held 0]
             }
             if {$x + $width < $high} {
-                lappend stretches [list [expr {$x + $width}] $high]
+                lappend stretches [list [expr {$x + $width}] $high 0 $right_held]
             }
         }
         dict set free $bottom $stretches
