@@ -21,12 +21,15 @@ master, a missing driver, a constant or an empty cone. eco/eco.tcl then
   the old cone every cell that no longer drives a load,
 * takes out the fill in small windows around the new cells' targets (the
   centroid of the pins they join), places each new cell in the nearest free
-  stretch of a row on the site grid, leaving every other cell where it is,
-  and checks the instance count against the edits,
-* routes the changed nets in a scratch session from the DEF, in which
-  every other routed net is a special net that the router keeps; held nets
-  named in a remaining violation are released for the next round, and the
-  new wiring is copied back net by net (eco/hold.py, eco/route.tcl),
+  stretch of a row on the site grid, one site clear of every cell of the
+  release, leaving every other cell where it is, and checks the instance
+  count against the edits,
+* routes the changed nets in a scratch session from the DEF, in which every
+  other routed net keeps its wiring as FIXED and has no guide, so that the
+  router judges every rule against it and does not take it; held nets
+  named in a remaining violation, or whose pin the router finds without an
+  access point, are released for the next round, and the new wiring is
+  copied back net by net (eco/hold.py, eco/route.tcl),
 * fills the gaps that the edits left with fillers of the neighbouring
   cell's threshold flavour (eco/fill.tcl), extracts the layout and reports
   setup and hold of each mode before and after (eco/report.tcl).
@@ -296,10 +299,25 @@ other nets held as special nets reached 0 violations but left corner
 spacing unjudged. A third form was tried on eco-dev-4's scratch inputs:
 every held net kept as a regular net whose wiring is FIXED, with guides for
 the changed nets only, so that the router judges every rule against the
-held wiring without taking it. At 6 threads its first iteration reached
-10% with 0 violations at 13.7 GB, and the kernel ended it at 20 GB for
-lack of memory beside release12's detailed route; it has not run to its
-end.
+held wiring without taking it. Its first try was ended by the kernel for
+lack of memory beside release12's detailed route. Run again alone at eight
+threads, its first two iterations took 10 minutes each at up to 33.8 GB
+(the held wiring costs the router as much memory as the whole database)
+and left 1,325 and 102 violations, and in the third it stopped on the same
+pin, u_sa_table.pn_next\[1\]$_DFFE_PP_/SE, whose net was held.
+
+The pin lies on a flop of the release that two new cells abut. The router
+chooses pin access points for each run of abutting cells, so a new cell
+that abuts a release cell changes the access of that cell's pins; with
+the release's wiring held as special nets those pins were not routed and
+the question did not arise. The stage therefore now keeps every new cell
+one site clear of the release's cells (new cells may abut each other),
+releases a held net whose pin the router still names in DRT-1231, and
+routes with the held wiring FIXED (commit 85067c0). A copy of the stage cut
+short after placement, on signoff-3's database, placed the 316 cells at
+most 5.06 um from their targets (3.90 um before), passed check_placement
+and the instance count, and left no release cell abutting a new one. The
+route in this form had not run to its end at this writing.
 
 Not run
 -------
