@@ -233,6 +233,25 @@ differ: a DEF holds no routing guides, so the guides may differ where the
 DEFs agree, or the router may not repeat; a second detailed route from one
 global-route database has not run, so which is not known.
 
+Release 1.0's timing ECO (flow/eco.tcl, unchanged) then found no slack or
+limit missed on extraction (+4.2 ps setup at SS, +7.0 ps hold at FF, 0 slew
+and load violations), moved the early port register's clock as in
+signoff-3 (the balancing load clkload69 removed from
+``u_ingress.data_seen[20]``, its leaf buffer sized up), rerouted the two
+nets whose pins changed, and wrote its database at 15:41 with 0 router
+violations. The finishing stage reported +4.2 ps setup at SS and +7.7 ps
+hold at FF in both modes on the flow's extraction, 100,015 cells and
+12,396.1 um2 of cell area, and the views (GDS, LEF, Liberty at SS, TT and
+FF, netlists, SPEF, SDC) were written by 15:50. So the repeatable flow
+finishes release 1.0's layout from a clean build, where release11 stopped.
+
+release12 was then ended at its ECO stage, whose committed form at
+3710789 was the whole-database route that run eco8 showed stuck at 207
+violations, so that the stage as it now stands could run on release12's
+final database (run record Threshold ECO on the routed database). Its
+``signoff run`` of msec_tx has not run, so release 1.0's layout under the
+repeatable flow is finished but not signed off.
+
 Not run
 -------
 

@@ -12,9 +12,9 @@ macros.
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
 **Status: release 1.0 was signed off (SIGNOFF PASS, run signoff-3). The
-repeatable flow's clean build of it, run release12, had routed with 0
-violations at the last update of this file; release 1.1, the threshold
-event change made as an ECO, is not signed off.**
+repeatable flow's clean build of it, run release12, finished its layout
+and views but has not been signed off; release 1.1, the threshold event
+change made as an ECO, is not signed off.**
 
 * Release 1.0: run signoff-3 gave `SIGNOFF PASS msec_tx: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record`, and the own
@@ -37,8 +37,13 @@ event change made as an ECO, is not signed off.**
   release-2's figures (+16.8 ps setup, +15.0 ps hold) and DEF digest, and
   the detailed route ended with 0 violations at +4.2 ps setup (SS) and
   +7.0 ps hold (FF) on the flow's extraction, where release-2 had +3.0 ps
-  and +6.8 ps; the routed databases differ. The rest of release12 had not
-  finished at this update.
+  and +6.8 ps; the routed databases differ. Release 1.0's timing ECO then
+  changed only the early port register's clock, as in signoff-3, and the
+  finished layout has +4.2 ps setup and +7.7 ps hold on the flow's
+  extraction, with its views written. release12 was ended at its ECO
+  stage, whose form at that commit was superseded, before its `signoff
+  run`, so release 1.0 under the repeatable flow is rebuilt but not yet
+  signed off.
 * Release 1.1 raises the threshold event past the threshold as well as at
   it (interface document, Registers). The RTL, model and bench changes are
   patches in eco/, applied to a copy. The new bench run fails on release
@@ -50,10 +55,14 @@ event change made as an ECO, is not signed off.**
   route, the held wiring was not judged for corner spacing, and the
   sign-off of that database failed routing and drc on 92 such pairs. The
   router on the whole routed database, as release 1.0's own timing ECO
-  routes, stayed at 207 violations (run eco8), which is what the committed
-  stage does. Held as FIXED regular wiring, it was at 102 violations after
-  two iterations at the last update (run record Threshold ECO on the routed
-  database).
+  routes, stayed at 207 violations (run eco8). Held as FIXED regular
+  wiring, it reached 102 violations in two iterations and then stopped on
+  a pin without access point on a release flop that two new cells abut.
+  The stage now keeps new cells one site clear of the release's cells and
+  routes with the held wiring FIXED (commit 85067c0); a cut-short run
+  placed the cells with no release cell abutting one, and the route in
+  this form has not run to its end (run record Threshold ECO on the
+  routed database).
 * One clean `make signoff` of a release 1.1 commit that builds and signs
   off both blocks, followed by `make release`, is still the open step.
 
@@ -185,9 +194,9 @@ Nothing is on the pending list. These stand as written notes.
 | surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
-| clean build of the release 1.1 commit | not done: release12 (clean clone of 3710789) rebuilds release 1.0 with the repeatable flow, but its ECO stage is the whole-database route, which stays at 207 router violations on signoff-3's database; `make release` has not run on a build of the current flow |
 | repeatability | placement and the tree's repair with mirroring in a session of its own repeat on this machine, and release12's placement and global route equal release-2's; detailed routing, the timing ECO and finishing were not run twice from one input, and no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | cone transplant, sweep and placement run on signoff-3's database; the route of the changed nets does not yet reach a clean result: held as special nets it misses corner spacing, on the whole database it stays at 207 violations, and with the held wiring FIXED it has not run to its end (run record Threshold ECO on the routed database) |
+| ECO stage | cone transplant, sweep and placement run on signoff-3's database; the route of the changed nets has not yet reached a clean result: held as special nets it misses corner spacing, on the whole database it stays at 207 violations, and with the held wiring FIXED it stopped on a pin beside new cells; the stage as committed (new cells clear of the release's, held wiring FIXED) has not run its route to the end (run record Threshold ECO on the routed database) |
+| clean build of the release 1.1 commit | not done: release12 (clean clone of 3710789) rebuilt release 1.0 through its views with the repeatable flow and was ended at its ECO stage, whose committed form there was the whole-database route; `make release` has not run on a build of the current flow |
 | release 1.0's timing ECO | on release11's layout (the first fix) it repaired 508 endpoints and stopped on congestion, and a trial that allowed the congestion wrote a database with 8,473 router violations, since the script checks for wires and not for the router's count; that weakness of the script stands |
 | drt::check_drc markers on release 1.0 | on signoff-3's final database, drt::check_drc over one box of the die reported 208 markers between nets (20 corner spacing, 32 metal spacing, 135 EOL keep-out, 13 EOL spacing, 8 minimum width) that sign-off's routing check did not report in the tiles it ran; not investigated |
 
