@@ -245,10 +245,10 @@ macros.
      - threshold-eco
    * - release12
      - 3710789 (clean clone)
-     - clean build through detailed route (then held for development runs)
+     - clean build through release 1.0's views (flow's extraction); ended at its ECO stage, before its sign-off run
      - +4.2
      - 0
-     - +7.0
+     - +7.7
      - 0
      - 0
      - 12,396
