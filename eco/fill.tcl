@@ -104,8 +104,8 @@ proc fill_gaps {gaps prefix} {
 # used, since instances created after it ran in the ECO's session were lost
 # from the database. A cell keeps one site clear of every placed cell that
 # is not fill, so that no cell of the release abuts a new one: the router
-# chooses pin access for each run of abutting cells, and a release flop
-# that two new cells abutted lost the access point of a pin (DRT-1231).
+# chooses pin access for each run of abutting cells, and this keeps the
+# runs of the release's cells as they were routed.
 # Returns the largest move in database units, or -1 when a cell found no
 # stretch within the rows searched
 proc place_in_gaps {insts targets {rows_searched 8}} {

@@ -253,3 +253,13 @@ macros.
      - 0
      - 12,396
      - repeatable-build
+   * - eco12
+     - 85067c0 (ECO on release12's final database, held wiring FIXED)
+     - ECO stage; route round 1 stopped on DRT-1231, round 2 not ended when stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,304 then 191 router violations in round 1
+     - n/a
+     - threshold-eco

@@ -316,8 +316,20 @@ releases a held net whose pin the router still names in DRT-1231, and
 routes with the held wiring FIXED (commit 85067c0). A copy of the stage cut
 short after placement, on signoff-3's database, placed the 316 cells at
 most 5.06 um from their targets (3.90 um before), passed check_placement
-and the instance count, and left no release cell abutting a new one. The
-route in this form had not run to its end at this writing.
+and the instance count, and left no release cell abutting a new one.
+
+Run eco12 is the stage of commit 85067c0 on release12's final database
+(run record Repeatable build), at eight threads. Its cone, sweep and
+placement gave the same counts as on signoff-3's database (316 cells, 130
+leaves, 80 removed, at most 5.06 um from the targets), with the changed
+register at +113.3 ps setup and +56.0 ps hold on global-route estimates.
+Its first route round left 1,304 and 191 violations in two iterations and
+then stopped on the same pin, u_sa_table.pn_next\[1\]$_DFFE_PP_/SE,
+although no release cell abuts a new one. So the abutment is not the
+cause of DRT-1231 here, and the cause was not found. The stage released
+that pin's held net and started its second round, which had not ended
+when the run was stopped at the end of the session; the ECO stage has
+therefore still not routed the changed nets to a clean result.
 
 Not run
 -------

@@ -59,10 +59,11 @@ change made as an ECO, is not signed off.**
   wiring, it reached 102 violations in two iterations and then stopped on
   a pin without access point on a release flop that two new cells abut.
   The stage now keeps new cells one site clear of the release's cells and
-  routes with the held wiring FIXED (commit 85067c0); a cut-short run
-  placed the cells with no release cell abutting one, and the route in
-  this form has not run to its end (run record Threshold ECO on the
-  routed database).
+  routes with the held wiring FIXED (commit 85067c0). On release12's
+  database (run eco12) its first round stopped on the same pin although
+  no release cell abuts a new one; its second round, with that pin's net
+  released, had not ended when the session stopped (run record Threshold
+  ECO on the routed database).
 * One clean `make signoff` of a release 1.1 commit that builds and signs
   off both blocks, followed by `make release`, is still the open step.
 
@@ -195,7 +196,7 @@ Nothing is on the pending list. These stand as written notes.
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
 | `--release` bars | not run on a build of the current flow; on the clean build of 1a8e024 on another machine it gave SIGNOFF PASS with 29 passed |
 | repeatability | placement and the tree's repair with mirroring in a session of its own repeat on this machine, and release12's placement and global route equal release-2's; detailed routing, the timing ECO and finishing were not run twice from one input, and no stage was run on a second machine (run record Repeatable build) |
-| ECO stage | cone transplant, sweep and placement run on signoff-3's database; the route of the changed nets has not yet reached a clean result: held as special nets it misses corner spacing, on the whole database it stays at 207 violations, and with the held wiring FIXED it stopped on a pin beside new cells; the stage as committed (new cells clear of the release's, held wiring FIXED) has not run its route to the end (run record Threshold ECO on the routed database) |
+| ECO stage | cone transplant, sweep and placement run on signoff-3's database; the route of the changed nets has not yet reached a clean result: held as special nets it misses corner spacing, on the whole database it stays at 207 violations, and with the held wiring FIXED it stops on a pin of u_sa_table.pn_next[1] without access point (DRT-1231), with or without new cells beside it; the stage as committed releases that net, and that second round has not run to its end (run eco12; run record Threshold ECO on the routed database) |
 | clean build of the release 1.1 commit | not done: release12 (clean clone of 3710789) rebuilt release 1.0 through its views with the repeatable flow and was ended at its ECO stage, whose committed form there was the whole-database route; `make release` has not run on a build of the current flow |
 | release 1.0's timing ECO | on release11's layout (the first fix) it repaired 508 endpoints and stopped on congestion, and a trial that allowed the congestion wrote a database with 8,473 router violations, since the script checks for wires and not for the router's count; that weakness of the script stands |
 | drt::check_drc markers on release 1.0 | on signoff-3's final database, drt::check_drc over one box of the die reported 208 markers between nets (20 corner spacing, 32 metal spacing, 135 EOL keep-out, 13 EOL spacing, 8 minimum width) that sign-off's routing check did not report in the tiles it ran; not investigated |
