@@ -206,19 +206,20 @@ that stand for the held wiring in the scratch session, but does not
 judge corner spacing against them, so each round ended with 0
 violations.
 
-The check (eco/hold.py corners) measures the changed nets' new rectangles,
+The check (eco/hold.py corners, in commits 3031de2 to 1fceff3) measured the changed nets' new rectangles,
 vias included, against the held nets' rectangles on every layer whose
 LEF58_CORNERSPACING rule is CONVEXCORNER without CORNERONLY (M2 and M3).
 A pair that overlaps in neither direction and lies closer than the
-spacing in both is a miss. Any rectangle corner counts, even one inside
-its own net's shape, so the check can name more nets than the rule
+spacing in both was a miss. Any rectangle corner counted, even one inside
+its own net's shape, so the check could name more nets than the rule
 needs, never fewer, for the rule it covers. On eco-dev-4's last round it
 named 275 held nets (882 pairs, 20 of the nets clock nets) and found all
 92 of sign-off's pairs. The rules with CORNERONLY (M1, M4 to M7) are left
 to sign-off's routing check and the deck. ``make eco-corners-test`` (in
-CI) runs it on inputs written for the test: it must name the held net
-that a changed net meets 18 nm by 18 nm from its corner, and neither a
-held net 20 nm away nor a supply net.
+CI then) ran it on inputs written for the test: it had to name the held
+net that a changed net meets 18 nm by 18 nm from its corner, and neither a
+held net 20 nm away nor a supply net. The check and its test went with the
+special-net route (commit fc817fc).
 
 Three ways to keep the new wiring clear of the held corners were tried on
 eco-dev-4's inputs:
@@ -247,13 +248,10 @@ eco-dev-4's inputs:
   whether the router keeps those nets' wiring and clears the corners is
   not known.
 
-The stage therefore keeps the check as a guard: after the last round it
-stops with the number of held nets too close, and their pairs in
-build/eco/flow/eco_corners.rpt, instead of handing a layout to sign-off
-that its routing check and deck will fail. On eco-dev-4's last round the
-guard would name 275 held nets, so with the committed scripts the ECO
-stage is expected to stop there; the whole stage has not run with the
-guard.
+The stage then kept the check as a guard, which stopped it with the
+number of held nets too close instead of handing a layout to sign-off that
+its routing check and deck would fail. On eco-dev-4's last round the guard
+would have named 275 held nets; the whole stage never ran with the guard.
 
 Before the check, ``drt::check_drc`` was tried on the spliced database.
 Over a box of 173 x 85 um it peaked at 42 GB, which the stage cannot
