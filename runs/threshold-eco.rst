@@ -332,8 +332,12 @@ therefore still not routed the changed nets to a clean result.
 Not run
 -------
 
-The ECO stage has not run on the database that the repeatable flow
-gives, since release11's build stopped before release 1.0's final
-database (run record Repeatable build). The whole stage has not run
-with its corner guard. No ECO'd database has passed sign-off's routing
-check and deck.
+The stage has run on the repeatable flow's release database (eco12) only
+to its second route round, which was stopped unfinished. No form of the
+route has given the changed nets a clean result that sign-off's routing
+check and deck pass, so no ECO'd database of this commit has finished,
+its views have not been written from one, and its sign-off has not run.
+The cause of DRT-1231 on u_sa_table.pn_next\[1\]$_DFFE_PP_/SE, which
+the router raises with the held wiring regular (whole database or FIXED)
+and not with it special, was not found; the router's source was read
+only for its corner-spacing check.
