@@ -340,4 +340,5 @@ its views have not been written from one, and its sign-off has not run.
 The cause of DRT-1231 on u_sa_table.pn_next\[1\]$_DFFE_PP_/SE, which
 the router raises with the held wiring regular (whole database or FIXED)
 and not with it special, was not found; the router's source was read
-only for its corner-spacing check.
+for its corner-spacing check and its grouping of abutting cells for pin
+access, no further.
