@@ -72,7 +72,8 @@
       "+test=handshake",
       "+test=bypass",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ FRAME_MIN = 24
 FRAME_MAX = 9216
 PROTECT_BIT = 1 << 6
 SA_INDEX_MASK = 0x3F
+REMINDER_MASK = 0xFFFF
 ETHERTYPE = bytes([0x88, 0xE5])
 TCI_BASE = 0x2C
 SHORT_LENGTH_LIMIT = 48
@@ -221,6 +222,13 @@ class Engine:
     def set_threshold(self, value: int):
         self.threshold = value
 
+    def threshold_reached(self, pn: int) -> bool:
+        # past the threshold the event comes back on every PN whose low 16 bits
+        # are 0, so that an SA installed or running above it is still reported
+        if not self.threshold:
+            return False
+        return pn == self.threshold or (pn > self.threshold and not pn & REMINDER_MASK)
+
     def read_pn(self, index: int) -> int:
         if not self.installed[index]:
             return 0
@@ -253,7 +261,7 @@ class Engine:
         # packet number
         pn = sa.next_pn
         sa.next_pn = pn + 1
-        if pn == self.threshold:
+        if self.threshold_reached(pn):
             events.append(("threshold", index))
 
         output, error = protect_frame(frame, sa, pn, in_error, buffer_error)

@@ -50,6 +50,7 @@ module msec_tx_tb;
   localparam logic [7:0] OP_RATE = 8'h0C;
   localparam logic [7:0] OP_CHECK_CONFIG = 8'h0D;
   localparam logic [7:0] OP_WATCHDOG = 8'h0E;
+  localparam logic [7:0] OP_CASE = 8'h0F;
   localparam logic [7:0] OP_ALTERNATIVE = 8'hA0;
 
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
@@ -237,6 +238,17 @@ module msec_tx_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // The vectors lie beside this file, so that a patched copy of the bench
+  // reads its own and not those of the tree it is run from.
+  function automatic string vector_folder();
+    string path;
+    path = `__FILE__;
+    for (int i = path.len() - 1; i >= 0; i--)
+      if (path[i] == "/")
+        return {path.substr(0, i), "vectors/"};
+    return "vectors/";
+  endfunction
+
   // clocks
 
   initial begin
@@ -279,7 +291,7 @@ module msec_tx_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    file_base = {"tb/vectors/", test_name};
+    file_base = {vector_folder(), test_name};
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed))
       file_base = $sformatf("%s_%0d", file_base, seed);
@@ -919,6 +931,11 @@ module msec_tx_tb;
   bit blocked;
   int poll_tries;
 
+  // name of the script's current case, carried with each transfer for its messages
+  logic [119:0] case_label;
+  logic [119:0] address_label;
+  logic [119:0] data_label;
+
   initial begin
     script_pointer = 0;
     script_done = 0;
@@ -927,6 +944,7 @@ module msec_tx_tb;
     data_valid = 0;
     blocked = 0;
     poll_tries = 0;
+    case_label = '0;
     wait_remaining = -1;
     drain = 0;
     ahb_hresetn = 1'b0;
@@ -1015,6 +1033,7 @@ module msec_tx_tb;
       data_valid = 1;
       data_op = address_op;
       data_pointer = address_pointer;
+      data_label = address_label;
       data_wait = 0;
       data_error_wait = 0;
       address_valid = 0;
@@ -1067,6 +1086,7 @@ module msec_tx_tb;
           address_valid = 1;
           address_op = line;
           address_pointer = script_pointer;
+          address_label = case_label;
           script_pointer += line[127:120] == OP_READ ? 1 + int'(line[95:64]) : 1;
           return;
         end
@@ -1133,6 +1153,10 @@ module msec_tx_tb;
           irq_seen = 0;
           script_pointer++;
         end
+        OP_CASE: begin
+          case_label = line[119:0];
+          script_pointer++;
+        end
         OP_END: begin
           if (!drained)
             return;
@@ -1177,15 +1201,31 @@ module msec_tx_tb;
     live[group] &= union_mask;
   endtask
 
+  function automatic string label_text(input logic [119:0] label);
+    if (label == '0)
+      return "";
+    return $sformatf(" (%0s)", label);
+  endfunction
+
   task automatic observe(input logic [127:0] line);
     logic [31:0] value;
+    string source;
     case (line[119:96])
-      24'd0: value = 32'(ahb_irq);
-      24'd1: value = 32'(irq_seen);
-      default: value = '1;
+      24'd0: begin
+        value = 32'(ahb_irq);
+        source = "ahb_irq";
+      end
+      24'd1: begin
+        value = 32'(irq_seen);
+        source = "ahb_irq seen";
+      end
+      default: begin
+        value = '1;
+        source = $sformatf("observation %0d", line[119:96]);
+      end
     endcase
     match_alternatives(script_pointer, int'(line[95:64]), value,
-                       $sformatf("script step %0d, observation %0d", script_pointer, line[119:96]));
+                       $sformatf("script step %0d%s, %s", script_pointer, label_text(case_label), source));
   endtask
 
   task automatic complete(input bit response, input logic [31:0] read_data);
@@ -1208,7 +1248,8 @@ module msec_tx_tb;
                        data_op[107:96], response ? "ERROR" : "OKAY"));
       if (op == OP_READ && !response)
         match_alternatives(data_pointer, int'(data_op[95:64]), read_data,
-                           $sformatf("script step %0d, register %h", data_pointer, data_op[107:96]));
+                           $sformatf("script step %0d%s, register %h", data_pointer, label_text(data_label),
+                                     data_op[107:96]));
       return;
     end
     blocked = 0;

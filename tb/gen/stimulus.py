@@ -87,6 +87,7 @@ IRQ_SEEN_CLEAR = 0x0B
 RATE = 0x0C
 CHECK_CONFIG = 0x0D
 WATCHDOG = 0x0E
+CASE = 0x0F
 ALTERNATIVE = 0xA0
 
 OKAY = 0
@@ -254,6 +255,14 @@ class Run:
         start = self.deadline() + margin
         self.instant = max(self.instant, Fraction(start))
         return math.ceil(self.instant)
+
+    def case(self, label):
+        # the bench names the case in its messages, up to 15 characters
+        text = label.encode("ascii")
+        if len(text) > 15:
+            raise ValueError(f"case label {label} is longer than 15 characters")
+        value = int.from_bytes(text, "big")
+        self.op(CASE, value >> 96, value >> 64 & 0xFFFFFFFF, value >> 32 & 0xFFFFFFFF, value & 0xFFFFFFFF)
 
     def mark(self):
         self.mark_count += 1
