@@ -115,6 +115,30 @@ module ahb_regs #(
   logic [63:0] pn_next;
   logic [31:0] read_value;
 
+  // The staging words and the command words have no reset: a fabric reset
+  // must not change a word that the core may be capturing. Each staging word
+  // has a written flag, which the reset clears; a word whose flag is clear
+  // reads 0, and the accept of a command clears it before the request
+  // toggles, so that the command sees the 0 that software reads.
+  logic [1:0]  threshold_written;
+  logic [1:0]  sci_written;
+  logic        ssci_written;
+  logic        an_written;
+  logic [1:0]  pn_written;
+  logic [7:0]  key_written;
+  logic [3:0]  hash_written;
+  logic [2:0]  salt_written;
+  logic [1:0]  threshold_written_next;
+  logic [1:0]  sci_written_next;
+  logic        ssci_written_next;
+  logic        an_written_next;
+  logic [1:0]  pn_written_next;
+  logic [63:0] threshold_shown;
+  logic [63:0] sci_shown;
+  logic [31:0] ssci_shown;
+  logic [1:0]  an_shown;
+  logic [63:0] pn_shown;
+
   // address phase
   assign address_word = ahb_haddr[11:2];
   assign access = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -174,6 +198,17 @@ module ahb_regs #(
     pn_next[31:0] = write_pn_lo ? ahb_hwdata : staged_pn[31:0];
     pn_next[63:32] = write_pn_hi ? ahb_hwdata : staged_pn[63:32];
 
+    threshold_written_next = threshold_written | {write_threshold_hi, write_threshold_lo};
+    sci_written_next = sci_written | {write_sci_hi, write_sci_lo};
+    ssci_written_next = ssci_written | write_ssci;
+    an_written_next = an_written | write_attr;
+    pn_written_next = pn_written | {write_pn_hi, write_pn_lo};
+    threshold_shown = threshold_next & {{32{threshold_written_next[1]}}, {32{threshold_written_next[0]}}};
+    sci_shown = sci_next & {{32{sci_written_next[1]}}, {32{sci_written_next[0]}}};
+    ssci_shown = ssci_next & {32{ssci_written_next}};
+    an_shown = an_next & {2{an_written_next}};
+    pn_shown = pn_next & {{32{pn_written_next[1]}}, {32{pn_written_next[0]}}};
+
     inject_next = inject;
     if (write_inject) begin
       inject_next = ahb_hwdata & INJECT_MASK;
@@ -195,17 +230,17 @@ module ahb_regs #(
       ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable_next};
       ADDR_THRESHOLD_SA: read_value = {26'd0, threshold_sa_next};
       ADDR_ERROR_SA: read_value = {26'd0, error_sa_next};
-      ADDR_THRESHOLD_LO: read_value = threshold_next[31:0];
-      ADDR_THRESHOLD_HI: read_value = threshold_next[63:32];
+      ADDR_THRESHOLD_LO: read_value = threshold_shown[31:0];
+      ADDR_THRESHOLD_HI: read_value = threshold_shown[63:32];
       ADDR_INJECT: read_value = inject_next;
       ADDR_PN_READ_LO: read_value = pn_read_result[31:0];
       ADDR_PN_READ_HI: read_value = pn_read_result[63:32];
-      ADDR_SCI_LO: read_value = sci_next[31:0];
-      ADDR_SCI_HI: read_value = sci_next[63:32];
-      ADDR_SSCI: read_value = ssci_next;
-      ADDR_ATTR: read_value = {30'd0, an_next};
-      ADDR_PN_LO: read_value = pn_next[31:0];
-      ADDR_PN_HI: read_value = pn_next[63:32];
+      ADDR_SCI_LO: read_value = sci_shown[31:0];
+      ADDR_SCI_HI: read_value = sci_shown[63:32];
+      ADDR_SSCI: read_value = ssci_shown;
+      ADDR_ATTR: read_value = {30'd0, an_shown};
+      ADDR_PN_LO: read_value = pn_shown[31:0];
+      ADDR_PN_HI: read_value = pn_shown[63:32];
       default: read_value = 32'd0;
     endcase
   end
@@ -259,19 +294,14 @@ module ahb_regs #(
       error_sa <= 6'd0;
       inject <= 32'd0;
       ahb_irq <= 1'b0;
-      staged_threshold <= 64'd0;
-      staged_sci <= 64'd0;
-      staged_ssci <= 32'd0;
-      staged_an <= 2'd0;
-      staged_pn <= 64'd0;
-      staged_key <= 256'd0;
-      staged_hash <= 128'd0;
-      staged_salt <= 96'd0;
-      command_op <= 3'd0;
-      command_sa <= 6'd0;
-      command_inject <= 6'd0;
-      command_inject_buffer <= 2'd0;
-      command_inject_beat <= 11'd0;
+      threshold_written <= 2'd0;
+      sci_written <= 2'd0;
+      ssci_written <= 1'b0;
+      an_written <= 1'b0;
+      pn_written <= 2'd0;
+      key_written <= 8'd0;
+      hash_written <= 4'd0;
+      salt_written <= 3'd0;
     end else begin
       events <= events_next;
       irq_enable <= irq_enable_next;
@@ -279,6 +309,60 @@ module ahb_regs #(
       error_sa <= error_sa_next;
       inject <= inject_next;
       ahb_irq <= |(events_next & irq_enable_next);
+      if (command_accept) begin
+        threshold_written <= 2'b11;
+        sci_written <= 2'b11;
+        ssci_written <= 1'b1;
+        an_written <= 1'b1;
+        pn_written <= 2'b11;
+        key_written <= 8'hFF;
+        hash_written <= 4'hF;
+        salt_written <= 3'h7;
+      end else begin
+        threshold_written <= threshold_written_next;
+        sci_written <= sci_written_next;
+        ssci_written <= ssci_written_next;
+        an_written <= an_written_next;
+        pn_written <= pn_written_next;
+        for (int i = 0; i < 8; i++) begin
+          if (write_pending && write_word == ADDR_KEY + 10'(i)) begin
+            key_written[i] <= 1'b1;
+          end
+        end
+        for (int i = 0; i < 4; i++) begin
+          if (write_pending && write_word == ADDR_HASH + 10'(i)) begin
+            hash_written[i] <= 1'b1;
+          end
+        end
+        for (int i = 0; i < 3; i++) begin
+          if (write_pending && write_word == ADDR_SALT + 10'(i)) begin
+            salt_written[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // staging and command words, without reset; AHB writes to them get ERROR
+  // while a command is busy, so from the accept to the acknowledge only a
+  // command accept changes them
+  always_ff @(posedge hclk) begin
+    if (command_accept) begin
+      staged_threshold <= threshold_shown;
+      staged_sci <= sci_shown;
+      staged_ssci <= ssci_shown;
+      staged_an <= an_shown;
+      staged_pn <= pn_shown;
+      for (int i = 0; i < 8; i++) begin
+        staged_key[32*i +: 32] <= staged_key[32*i +: 32] & {32{key_written[i]}};
+      end
+      for (int i = 0; i < 4; i++) begin
+        staged_hash[32*i +: 32] <= staged_hash[32*i +: 32] & {32{hash_written[i]}};
+      end
+      for (int i = 0; i < 3; i++) begin
+        staged_salt[32*i +: 32] <= staged_salt[32*i +: 32] & {32{salt_written[i]}};
+      end
+    end else begin
       staged_threshold <= threshold_next;
       staged_sci <= sci_next;
       staged_ssci <= ssci_next;
@@ -299,17 +383,17 @@ module ahb_regs #(
           staged_salt[32*i +: 32] <= ahb_hwdata;
         end
       end
-      if (command_accept) begin
-        command_op <= ahb_hwdata[2:0];
-        command_sa <= ahb_hwdata[13:8];
-      end
-      if (command_accept && ahb_hwdata[2:0] == OP_INSTALL) begin
-        command_inject <= inject[5:0];
-      end
-      if (command_accept && ahb_hwdata[2:0] == OP_ARM_BUFFER) begin
-        command_inject_buffer <= inject[9:8];
-        command_inject_beat <= inject[26:16];
-      end
+    end
+    if (command_accept) begin
+      command_op <= ahb_hwdata[2:0];
+      command_sa <= ahb_hwdata[13:8];
+    end
+    if (command_accept && ahb_hwdata[2:0] == OP_INSTALL) begin
+      command_inject <= inject[5:0];
+    end
+    if (command_accept && ahb_hwdata[2:0] == OP_ARM_BUFFER) begin
+      command_inject_buffer <= inject[9:8];
+      command_inject_beat <= inject[26:16];
     end
   end
 

@@ -217,37 +217,49 @@ module ingress #(
     end_blocks <= 10'((frame_size - 14'd12 + 14'd15) >> 4);
   end
 
-  // buffer injection, armed by command op 3
+  // buffer injection, armed by command op 3. The pending arm waits for the
+  // next start beat, which binds it to that frame; an accepted op 3 replaces
+  // only the pending arm, so the frame in flight keeps the arm bound to it
   logic        inject_armed;
-  logic        inject_bound;
   logic [1:0]  inject_select;
   logic [10:0] inject_beat;
+  logic        inject_bound;
+  logic [1:0]  bound_select;
+  logic [10:0] bound_beat;
+  logic        inject_take;
   logic        inject_request;
   logic        inject_here;
+  logic [1:0]  here_select;
 
   assign inject_request = cmd_valid & (cmd_op == OP_INJECT) & ~inject_done;
-  assign inject_here = beat & (inject_bound | (inject_armed & frame_first)) & (beat_index == inject_beat);
+  assign inject_take = inject_armed & frame_first;
+  assign inject_here = beat & (inject_take ? beat_index == inject_beat : inject_bound & (beat_index == bound_beat));
+  assign here_select = inject_take ? inject_select : bound_select;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       inject_done <= 1'b0;
       inject_armed <= 1'b0;
-      inject_bound <= 1'b0;
       inject_select <= 2'd0;
       inject_beat <= 11'd0;
+      inject_bound <= 1'b0;
+      bound_select <= 2'd0;
+      bound_beat <= 11'd0;
     end else begin
       inject_done <= inject_request;
       if (inject_request) begin
         inject_armed <= 1'b1;
-        inject_bound <= 1'b0;
         inject_select <= cmd_inject_buffer;
         inject_beat <= cmd_inject_beat;
-      end else if (inject_here | (frame_last & (inject_bound | (inject_armed & frame_first)))) begin
+      end else if (inject_take) begin
         inject_armed <= 1'b0;
+      end
+      if (inject_take) begin
+        inject_bound <= ~inject_here & ~frame_last;
+        bound_select <= inject_select;
+        bound_beat <= inject_beat;
+      end else if (inject_here | frame_last) begin
         inject_bound <= 1'b0;
-      end else if (inject_armed & frame_first) begin
-        inject_armed <= 1'b0;
-        inject_bound <= 1'b1;
       end
     end
   end
@@ -258,7 +270,7 @@ module ingress #(
   logic [30:0] side_content;
 
   assign write_data = beat ? data_masked : 64'd0;
-  assign data_parity[0] = (^write_data[31:0]) ^ (inject_here & inject_select[0]);
+  assign data_parity[0] = (^write_data[31:0]) ^ (inject_here & here_select[0]);
   assign data_parity[1] = ^write_data[63:32];
   assign side_content = {20'd0, data_parity, protect_now, error_seen & frame_last, bytes_now, frame_last, frame_first, beat};
 
@@ -274,7 +286,7 @@ module ingress #(
 
   always_ff @(posedge clk) begin
     buffer_data_write <= write_data;
-    buffer_side_write <= {1'b0, 31'd0, (^side_content) ^ (inject_here & inject_select[1]), side_content};
+    buffer_side_write <= {1'b0, 31'd0, (^side_content) ^ (inject_here & here_select[1]), side_content};
   end
 
   // delay line of beat records: valid, start, end, read late
