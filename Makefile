@@ -1,16 +1,10 @@
-FLOW_TARGETS = synth floorplan pdn scan place report cts route eco finish gds lef liberty views integration loop-exceptions loop-exceptions-negative
+FLOW_TARGETS = synth undriven floorplan pdn scan place report cts route eco finish gds lef liberty views integration loop-exceptions loop-exceptions-negative
 
-# release 1.1, an ECO on release 1.0's final database
-ECO_TARGETS = eco-src eco-synth eco-layout eco-finish eco-views eco-integration eco-compare-views eco-undriven-negative eco-rerouted-test eco-hold-test
-
-.PHONY: $(FLOW_TARGETS) $(ECO_TARGETS) clean ci ci-unit ci-function ci-eco ci-place ci-early ci-check \
-	signoff signoff-release signoff-run signoff-checks signoff-eco eco-signoff-run eco-signoff-checks release release-msec_tx release-msec_tx_eco excerpts eco-excerpts digests
+.PHONY: $(FLOW_TARGETS) clean ci ci-unit ci-function ci-place ci-early ci-check undriven-negative \
+	signoff signoff-run signoff-checks release excerpts digests
 
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/Makefile $@
-
-$(ECO_TARGETS):
-	$(MAKE) -f eco/Makefile $@
 
 clean:
 	$(MAKE) -f flow/Makefile clean
@@ -21,7 +15,7 @@ clean:
 CI_OUT = build/ci
 
 ci: ci-unit
-	$(MAKE) -j 3 ci-function ci-eco ci-place
+	$(MAKE) -j 3 ci-function undriven-negative ci-place
 	$(MAKE) ci-early ci-check
 	@echo "ci: 6 passed, 0 failed"
 
@@ -36,12 +30,17 @@ ci-unit:
 ci-function:
 	signoff run signoff/msec_tx.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function
 
-# the ECO's patched copy: its model and model tests, its synthesis guard,
-# which must stop on an undriven net, and its bench, coverage and mutants
-ci-eco: eco-undriven-negative eco-rerouted-test eco-hold-test
-	cd build/eco/src && python3 -m model.msec --selftest
-	cd build/eco/src && python3 -m unittest discover -s tests/model
-	signoff run signoff/msec_tx_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/eco_function
+# the undriven-net guard must stop on an rtl that reads a net nothing drives
+NEGATIVE = build/undriven_negative
+undriven-negative:
+	rm -rf $(NEGATIVE)
+	mkdir -p $(NEGATIVE)
+	cp -r rtl $(NEGATIVE)/
+	patch -d $(NEGATIVE) -p1 -s < tests/undriven/undriven.patch
+	$(MAKE) -f flow/Makefile synth OUT=$(NEGATIVE)/flow RTL_FILES="$(patsubst rtl/%,$(NEGATIVE)/rtl/%,$(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))) flow/clock_gate.v"
+	if python3 flow/undriven.py $(NEGATIVE)/flow/undriven.json doc/specification.rst > $(NEGATIVE)/undriven.log 2>&1; then \
+		echo "the guard passed an rtl with an undriven net"; exit 1; fi
+	grep "not named by the specification" $(NEGATIVE)/undriven.log
 
 # global placement is routability-driven only here, to keep CI short; the
 # check uses the same settings, so it finds every stage up to date
@@ -56,16 +55,10 @@ ci-early:
 ci-check:
 	$(MAKE) -f flow/Makefile report $(CI_FLOW)
 
-# release 1.0 through every stage to GDS and the hand-off views, then the
-# ECO's layout stage, then release 1.0's sign-off run, own checks and
-# integration figures, then the same for release 1.1. One at a time: the
-# ECO's detailed route takes over 30 GB, and a sign-off run's RTL proof and
-# layout checks over 20. All parts run, and make fails where one fails
+# every stage to GDS and the hand-off views, then the sign-off run, the own
+# checks and the integration figures; all parts run, and make fails where
+# one fails
 signoff: views
-	$(MAKE) eco-layout || { $(MAKE) -k signoff-release; exit 1; }
-	$(MAKE) -k signoff-release; release=$$?; $(MAKE) -k signoff-eco && test $$release -eq 0
-
-signoff-release:
 	$(MAKE) -k signoff-run signoff-checks integration
 
 signoff-run:
@@ -74,32 +67,9 @@ signoff-run:
 signoff-checks:
 	$(MAKE) -C signoff/checks all
 
-signoff-eco: eco-views
-	$(MAKE) -k eco-signoff-run eco-signoff-checks eco-integration eco-compare-views
-
-eco-signoff-run:
-	signoff run signoff/msec_tx_eco.toml -j 8 --record
-
-ECO_CHECKS = CHECKS_FLOW=build/eco/flow CHECKS_DESIGN=build/eco/design.json CHECKS_WORK=build/eco/checks
-eco-signoff-checks:
-	$(ECO_CHECKS) $(MAKE) -C signoff/checks all ODB=build/eco/flow/final.odb
-
-# the release bars on both blocks, each in a folder of its own, one after
-# the other for memory
+# the release bars, in a folder of their own
 release:
-	$(MAKE) -k release-msec_tx release-msec_tx_eco
-
-release-msec_tx release-msec_tx_eco: release-%:
-	signoff run signoff/$*.toml --release -j 8 --out build/release/$*
-
-# the same for release 1.1: the worst paths of the ECO'd block's sign-off
-# run, its layout picture and the paths into the changed register before and
-# after the ECO, on the flow's extraction
-eco-excerpts:
-	python3 flow/excerpts.py build/signoff/msec_tx_eco $(RUN) runs/worst_paths_eco.rpt
-	cp build/eco/flow/final.png runs/final_eco.png
-	{ echo "paths into u_sa_table.threshold_match at SS, run $(RUN); written by eco/report.tcl on release 1.0's final database (before) and the ECO's database (after)"; \
-	  for stage in before after; do echo; echo "=== $$stage"; grep -v "^\[WARNING" build/eco/flow/eco_$${stage}_registers.rpt; done; } > runs/threshold_compare.rpt
+	signoff run signoff/msec_tx.toml --release -j 8 --out build/release/msec_tx
 
 # the excerpts that runs/ keeps from a whole sign-off run: the worst path of
 # each mode, corner and check, the GHASH accumulate loop after routing and

@@ -39,9 +39,10 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place report clean FORCE
+.PHONY: synth undriven floorplan pdn scan place report clean FORCE
 
 synth: $(OUT)/synth.v
+undriven: $(OUT)/undriven.rpt
 floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb
 scan: $(OUT)/scan.odb
@@ -73,10 +74,17 @@ $(OUT)/synth.sha256: FORCE | $(SS_LIBS)
 $(OUT)/synth.v: $(OUT)/synth.sha256
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
 
+# nets that nothing drives are tied to 0 in synthesis; a read one must be a
+# read past an array's last word that the specification names, since any
+# other is a net that the rtl forgot to drive
+$(OUT)/undriven.rpt: $(OUT)/synth.v flow/undriven.py doc/specification.rst
+	python3 flow/undriven.py $(OUT)/undriven.json doc/specification.rst > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 $(OUT)/floorplan.sha256: $(OUT)/synth.v FORCE
 	$(call stamp,$(OUT)/synth.v $(OUT)/plain_flops.txt flow/floorplan.tcl flow/scan_cells.tcl flow/pins.tcl $(SETUP),$(UTILIZATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(OUT)/floorplan.odb: $(OUT)/floorplan.sha256 | $(FF_LIBS)
+$(OUT)/floorplan.odb: $(OUT)/floorplan.sha256 | $(FF_LIBS) $(OUT)/undriven.rpt
 	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
 
 $(OUT)/pdn.sha256: $(OUT)/floorplan.odb FORCE

@@ -26,6 +26,10 @@ yosys proc
 # read past an array's last word reads 0 as an undriven net does there,
 # not a value that the optimizer picks
 memory_map
+
+# the design before undriven nets are tied, for the undriven-net guard
+# (flow/undriven.py), which make runs on it as a stage of its own
+write_json $out/undriven.json
 setundef -undriven -zero
 
 # state machines keep their RTL encoding, since a one-hot recoding gives
