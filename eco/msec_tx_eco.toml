@@ -127,7 +127,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
 
-# command handshake: toggles cross through two-stage synchronizers
+# command handshake: toggles cross through four-stage synchronizers, reset
+# levels through two-stage ones
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_crossing.acknowledge_toggle", "u_cmd_crossing.buffer_toggle", "u_cmd_crossing.parity_toggle", "u_cmd_crossing.request_toggle", "u_cmd_crossing.threshold_toggle"]

@@ -76,7 +76,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
 
-# command handshake: toggles cross through two-stage synchronizers
+# command handshake: toggles cross through four-stage synchronizers, reset
+# levels through two-stage ones
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_crossing.acknowledge_toggle", "u_cmd_crossing.buffer_toggle", "u_cmd_crossing.parity_toggle", "u_cmd_crossing.request_toggle", "u_cmd_crossing.threshold_toggle"]
@@ -103,7 +104,7 @@ reason = "the core reset level seen by the fabric end of the command crossing"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.staged_key", "u_ahb_regs.staged_hash", "u_ahb_regs.staged_salt", "u_ahb_regs.staged_sci", "u_ahb_regs.staged_ssci", "u_ahb_regs.staged_an", "u_ahb_regs.staged_pn", "u_ahb_regs.staged_threshold", "u_ahb_regs.command_op", "u_ahb_regs.command_sa", "u_ahb_regs.command_inject", "u_ahb_regs.command_inject_buffer", "u_ahb_regs.command_inject_beat"]
-reason = "staging words are held from the COMMAND write until the acknowledge, and the core captures them on the synchronized request toggle"
+reason = "staging and command words have no reset and change only on AHB writes, which get ERROR while a command is busy, and at the COMMAND accept, one hclk cycle before the request toggles; so they hold from the accept until the acknowledge, through a fabric reset too, and the core captures them on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
