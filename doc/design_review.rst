@@ -292,8 +292,8 @@ The layout's sign-off and its benches brought up six more.
      - a corrupted evidence record, which now fails the errors run
      - fixed; seen to fail once
 
-The threshold event change of release 1.1, made as an ECO after release
-1.0, was reviewed in the same way.
+The threshold event change after release 1.0 was reviewed in the same
+way.
 
 .. list-table:: Findings of the threshold event change
    :header-rows: 1
@@ -306,9 +306,9 @@ The threshold event change of release 1.1, made as an ECO after release
      - checked by
      - status
    * - T1
-     - Release 1.0 raises the threshold event only for the frame whose PN
-       equals the threshold, so an SA that is past it when it is loaded, or
-       installed above it, is never reported and is lookup-killed at
+     - Release 1.0 raised the threshold event only for the frame whose PN
+       equals the threshold, so an SA that was past it when it was loaded,
+       or installed above it, was never reported and was lookup-killed at
        PN 2^64 - 1 without warning. The plain remedy, PN >= T, never lets
        the interrupt settle. SA 3 at PN 2^62 + 5 under a threshold of
        2^62, sending 24-byte frames 28 cycles apart, sets EVENTS bit 0 again
@@ -326,8 +326,8 @@ The threshold event change of release 1.1, made as an ECO after release
        bit returns only at its next reminder PN; events on eight consecutive
        frames of different SAs 28 and 29 cycles apart; SAs installed above
        T, T loaded below a running PN, threshold 0)
-     - fixed in release 1.1; the run fails on release 1.0's RTL and passes
-       on the patched RTL (run record Threshold event bench)
+     - fixed in the RTL; the run fails on release 1.0's RTL and passes
+       with the change (run record Threshold event bench)
 
 The review found these sound: the 64-bit compare beside the existing PN
 increment in the same stage, kills keeping the event off, threshold loads

@@ -167,7 +167,6 @@ Resets
      - active low, asynchronous at the pin. Three flip-flops on ``clk``
        synchronize its assertion and release. The first start beat taken
        is the one at the fourth ``clk`` edge after the release or later.
-       Every SA must be installed again afterwards.
    * - ``ahb_hresetn``
      - 8 ``hclk`` cycles, with ``clk`` running
      - active low, asserted and released on ``hclk`` rising edges, timed as
@@ -180,6 +179,11 @@ of the command crossing, as derived in the specification (Resets), which
 also states what each reset does. Software waits for STATUS bit 1 to read 0
 before it writes COMMAND after ``rst_n``. In ``scan_mode`` the core reset
 comes straight from ``rst_n``, past its synchronizer.
+
+After ``ahb_hresetn``, software repeats every command that it had not seen
+finish. The block keeps no record of a core reset once STATUS bit 1 clears.
+The system that drives ``rst_n`` tells software, which then installs every
+SA and loads the threshold again.
 
 
 Port budgets
@@ -359,14 +363,13 @@ Installing an SA
 2. Write the staging words KEY0 to KEY7, HASH0 to HASH3 (H = E(K, 0^128),
    computed by software), SALT0 to SALT2, SCI0 and SCI1, SSCI, ATTR, PN_LO
    and PN_HI.
-3. Write INJECT with 0.
+3. Write INJECT with 0 and clear EVENTS bit 3 (write EVENTS with 0x8).
 4. Write COMMAND with op 1 in bits 2:0 and the SA index in bits 13:8.
 5. Poll STATUS until busy is 0, then read EVENTS. Bit 3 set means a core
    reset dropped the command, which must then be repeated.
 
 The threshold is loaded the same way with THRESHOLD_LO, THRESHOLD_HI and
-op 4, and a PN is read with op 2 followed by PN_READ_LO and PN_READ_HI. A
-core reset sets the threshold to 0, so software loads it again after one.
+op 4, and a PN is read with op 2 followed by PN_READ_LO and PN_READ_HI.
 
 
 Threshold event
@@ -376,9 +379,9 @@ The threshold T warns software that an SA must be rekeyed before its PN
 reaches 2^64 - 1, after which its frames are killed. T is chosen so that
 the PNs left above it last for the rekey at the port's highest frame rate,
 one 24-byte protected frame every 28.8 cycles (39.1 million frames a
-second). From release 1.1 a frame raises the event at T, and again past T
-at every PN whose low 16 bits are 0 (a reminder). The rule is given in the
-interface document (Registers).
+second). A frame raises the event at T, and again past T at every PN whose
+low 16 bits are 0 (a reminder). The rule is given in the interface document
+(Registers).
 
 1. Load T with op 4 after every core reset, and enable the interrupt with
    IRQ_ENABLE bit 0. A threshold of 0, the reset value, raises no event.
@@ -402,8 +405,3 @@ reported is such a reminder, and means that the SA has not been rekeyed
 yet. An SA that is installed with a first PN above T, or that is past a T
 loaded later, is reported at its first reminder. Software that must know
 at once can read the PN of each SA with op 2 after loading T.
-
-Release 1.0 raises the event only for the frame whose PN equals T. Under
-release 1.0, software must load T before any SA's PN passes it and read
-the PN of every SA installed above T with op 2, because such an SA is
-never reported.

@@ -73,7 +73,8 @@ Ports
      - 4
      - clk
      - west
-     - valid bytes in the end beat, 1 to 8 (8 on other beats, ignored there)
+     - valid bytes in the end beat, 1 to 8; any value on other beats,
+       ignored there
    * - ``in_error``
      - in
      - 1
@@ -92,7 +93,9 @@ Ports
      - clk
      - west
      - read with the start beat, bits 5:0 SA index, bit 6 protect (1) or
-       bypass (0), bits 15:7 reserved and ignored
+       bypass (0), bits 15:7 reserved and ignored. A bypass frame does no
+       lookup, so it changes no PN and raises no threshold or lookup parity
+       event.
    * - ``out_valid``
      - out
      - 1
@@ -104,7 +107,7 @@ Ports
      - 1 each
      - clk
      - east
-     - first and last beat of a frame
+     - first and last beat of a frame, 0 while ``out_valid`` is 0
    * - ``out_bytes``
      - out
      - 4
@@ -339,17 +342,19 @@ Registers
 ---------
 
 The slave decodes 12-bit byte addresses of 32-bit registers. It takes only
-word transfers (``ahb_hsize`` = 2, address bits 1:0 = 0). Any other size or
-alignment gets an ERROR response and has no effect. Unmapped addresses answer
-OKAY, read 0 and ignore writes. ERROR responses take two cycles (AMBA 3
-AHB-Lite Protocol Specification, Chapter 5). IDLE and BUSY transfers get OKAY
-and have no effect.
+word transfers (``ahb_hsize`` = 2, address bits 1:0 = 0). ERROR responses
+take two cycles (AMBA 3 AHB-Lite Protocol Specification, Chapter 5). Any
+other size or alignment, at any address and COMMAND included, gets the
+two-cycle ERROR with no wait state and has no effect. Unmapped addresses
+answer OKAY, read 0 and ignore writes. Bits that a register does not define
+read 0, and writes to them are ignored. IDLE and BUSY transfers get OKAY and
+have no effect.
 
-Reads and writes have no wait states, except COMMAND writes, which take one.
-The slave checks the op in the write data before it answers, and its
-response comes from flip-flops. A refused COMMAND write therefore answers
-with one wait state and then the two-cycle ERROR. A read returns the value
-after any write in the data phase just before it.
+Reads and writes have no wait states, except word writes to COMMAND, which
+take one. The slave checks the op in the write data before it answers, and
+its response comes from flip-flops. A refused COMMAND write therefore
+answers with one wait state and then the two-cycle ERROR. A read returns
+the value after any write in the data phase just before it.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +389,7 @@ after any write in the data phase just before it.
      - the bits of EVENTS
    * - 0x014
      - COMMAND
-     - WO
+     - WO, read 0
      - bits 2:0 op, bits 13:8 SA index. Op 1 install SA, 2 read PN of SA,
        3 arm buffer injection, 4 load PN threshold. Other ops get ERROR.
    * - 0x018
@@ -458,11 +463,13 @@ Writes to read-only registers are ignored with OKAY. Registers reset to 0,
 except ID and CONFIG.
 
 **Commands.** An accepted COMMAND write sets busy, and busy clears when the
-core's acknowledge has been seen. PN_READ_LO and PN_READ_HI take the result
-of op 2 in the same cycle. While busy is set, writes to COMMAND and to the
-staging registers (0x020 to 0x028 and 0x040 to 0x094) get ERROR and have no
-effect. While STATUS bit 1 is set, COMMAND writes get ERROR. The staging
-registers keep their values after a command.
+core's acknowledge has been seen. Busy clears within 24 ``hclk`` cycles
+after the COMMAND write, unless a reset meets the command. PN_READ_LO and
+PN_READ_HI take the result of op 2 in the same cycle. While busy is set,
+writes to COMMAND and to the staging registers (0x020 to 0x028, 0x040 to
+0x078 and 0x080 to 0x094) get ERROR and have no effect. While STATUS bit 1
+is set, COMMAND writes get ERROR. The staging registers keep their values
+after a command.
 
 .. list-table::
    :header-rows: 1
@@ -488,16 +495,15 @@ registers keep their values after a command.
        frame is between its lookup and its PN write-back.
 
 **Events and interrupt.** The core raises the events listed under the kill
-rules of the specification. They reach EVENTS a few ``hclk`` cycles later,
-together with THRESHOLD_SA or ERROR_SA. With the threshold T loaded by op
-4, a frame that is not lookup-killed sets EVENTS bit 0 when T is not 0 and
-its PN equals T, or is above T with bits 15:0 all 0 (a reminder PN). A
-threshold of 0 raises no event. Release 1.0 sets the bit only for a PN
-equal to T, so also for PN 0 while T is 0, and never for an SA that is
-already past T. EVENTS bit 3 is set when a command is dropped because the
-core side was seen in reset. ``ahb_irq`` is the OR of EVENTS AND
-IRQ_ENABLE, registered in the same cycle as those two registers, so it
-changes with them.
+rules of the specification. They reach EVENTS, together with THRESHOLD_SA
+or ERROR_SA, within 9 ``hclk`` cycles after the frame's start beat (bits 0
+and 1) or after its last egress beat (bit 2). With the threshold T loaded
+by op 4, a frame that is not lookup-killed sets EVENTS bit 0 when T is not
+0 and its PN equals T, or is above T with bits 15:0 all 0 (a reminder PN).
+A threshold of 0 raises no event. EVENTS bit 3 is set when a command is
+dropped because the core side was seen in reset. ``ahb_irq`` is the OR of
+EVENTS AND IRQ_ENABLE, registered in the same cycle as those two registers,
+so it changes with them.
 
 
 Where requests meet
@@ -530,13 +536,17 @@ Where requests meet
      - The read waits until no frame is between its lookup and its PN
        write-back, so it returns the next PN after the write-back of every
        frame looked up before it. Frames looked up after it are not
-       counted.
+       counted. Frames whose start beat comes before the COMMAND write are
+       counted, and frames whose start beat comes after busy is seen clear
+       are not. Frames in between may be counted or not.
    * - threshold load against frames
      - Frames looked up after the load compare with the new threshold, and
-       none is in flight during it. An SA whose PN is already above the new
+       none is in flight during it. Frames whose start beat comes before the
+       COMMAND write compare with the old threshold, and frames whose start
+       beat comes after busy is seen clear compare with the new one. Frames
+       in between may do either. An SA whose PN is already above the new
        threshold raises its first event at its next reminder PN, within
-       65,536 frames. Loading 0 stops every threshold event. In release 1.0
-       such an SA raises none.
+       65,536 frames. Loading 0 stops every threshold event.
    * - EVENTS clear against a new event of the same bit
      - In the same ``hclk`` cycle the bit stays set. The SA register holds
        the new event's SA.
@@ -555,19 +565,26 @@ Where requests meet
    * - op 3 against frames in flight
      - The arm applies to the next frame whose start beat is taken after
        the core accepted it, protected or bypass. Frames already started are
-       not affected. A new op 3 while an arm is pending replaces it.
+       not affected, and a frame in flight keeps the injection of the arm
+       that its start beat took. A new op 3 replaces only an arm that is
+       still pending.
    * - a second COMMAND while busy
      - ERROR, no effect. One command is in progress at a time.
    * - core reset against a command
-     - The command is dropped, busy clears and EVENTS bit 3 is set. An
+     - A command whose acknowledge reaches the fabric side before the reset
+       does has finished, and EVENTS bit 3 stays clear. Otherwise the
+       command is dropped, busy clears and EVENTS bit 3 is set. An
        interrupted install leaves the SA not installed, as every SA is after
        a core reset.
    * - fabric reset against a command
-     - Both sides abandon it. An install leaves the SA in one of three
-       states, never mixed: all old if the core had not yet seen the
-       request, all new if the install had completed, or not installed (its
-       frames killed) if the core had started it. A PN read returns
-       nothing.
+     - Both sides abandon it, and busy reads 0 after the reset. The command
+       takes effect whole, as written before the COMMAND write, or not at
+       all. An install leaves the SA in one of three states, never mixed:
+       all old if the core had not yet seen the request, all new if the
+       install had completed, or not installed (its frames killed) if the
+       core had started it. Op 3 arms the injection or leaves a pending arm
+       as it was, and op 4 loads the new threshold or keeps the old one. A
+       PN read changes nothing, and PN_READ_LO and PN_READ_HI read 0.
    * - either reset against the handshake
      - No command is replayed or invented after either reset.
 

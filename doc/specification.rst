@@ -398,12 +398,12 @@ A frame on an SA that is not installed is killed without an event. A
 delay-buffer parity error sets EVENTS bit 2, on a lookup-killed frame too.
 
 The threshold event tells software that an SA must be rekeyed before its
-PN runs out. Command op 4 loads the threshold T. From release 1.1, a frame
-that is not lookup-killed raises the event when T is not 0 and the frame's
-PN equals T, or is above T with its low 16 bits all 0 (a reminder PN). The
-event sets EVENTS bit 0 and records the frame's SA in THRESHOLD_SA. A late
-ingress error or a delay-buffer parity error does not stop it, because the
-frame uses its PN.
+PN runs out. Command op 4 loads the threshold T. A frame that is not
+lookup-killed raises the event when T is not 0 and the frame's PN equals
+T, or is above T with its low 16 bits all 0 (a reminder PN). The event sets
+EVENTS bit 0 and records the frame's SA in THRESHOLD_SA. A late ingress
+error or a delay-buffer parity error does not stop it, because the frame
+uses its PN.
 
 An SA whose PN crosses T is reported at T. An SA that is already past T,
 because it was installed with a first PN above T or because T was loaded
@@ -417,11 +417,6 @@ loading 0 stops the reminders. A plain PN >= T was not taken, because
 every frame of an SA past T would set the bit again about ten ``hclk``
 cycles after software clears it, and the interrupt would never settle
 (design review, finding T1).
-
-Release 1.0 raises the event only for a PN equal to T, and therefore also
-for PN 0 while the threshold is 0. An SA that is past T when T is loaded, or
-that is installed above it, raises nothing, and once its PN reaches
-2^64 - 1 its frames are lookup-killed without an event.
 
 
 Memories and parity
@@ -653,9 +648,9 @@ Crossings are limited to the following.
      - scheme
    * - commands (op, SA, staged words)
      - request toggle (fabric) and acknowledge toggle (core), each through a
-       four-stage synchronizer. The fabric side holds the staged words
-       until the acknowledge, and the core captures them when it sees the
-       request.
+       four-stage synchronizer. The fabric side holds the staged words from
+       the accept until the acknowledge, through a fabric reset too, because
+       they have no reset. The core captures them when it sees the request.
    * - PN read result
      - held in core flip-flops at the acknowledge, sampled by the fabric side
        when it sees the acknowledge
@@ -700,9 +695,10 @@ Both resets are active low. Control registers (state machines, counters,
 valid flags, enables, toggles and outputs) have a synchronous reset. Data
 registers that are always loaded before use and qualified by a valid flag
 have none. These are the AES and key state, the GHASH operands and hash
-value, the captured command words, the lookup data, the held PN read value
-and event SA indexes, and the synchronizer stages. No register has an
-asynchronous reset, because the kit's scan flip-flops have none.
+value, the fabric staging and command words and the core's captured copy,
+the lookup data, the held PN read value and event SA indexes, and the
+synchronizer stages. No register has an asynchronous reset, because the
+kit's scan flip-flops have none.
 
 ``rst_n`` is asynchronous at the port. Three plain flip-flops on ``clk``
 synchronize both its assertion and its release, so the core reset changes
@@ -731,8 +727,8 @@ new request or an acknowledge.
    * - reset
      - effect
    * - core alone
-     - ``out_valid`` is 0 and ingress beats are ignored from the first cycle
-       the core reset is active. A frame in flight is cut with no
+     - ``out_valid`` is 0 and ingress beats are ignored from the fourth
+       ``clk`` edge after ``rst_n`` falls. A frame in flight is cut with no
        ``out_end``. All installed flags are cleared, so protected frames
        are lookup-killed until their SA is installed again. The core
        threshold is 0, an armed buffer injection is dropped, and no event is
@@ -741,12 +737,15 @@ new request or an acknowledge.
        writes, and drops a command in progress (busy clears, EVENTS bit 3 is
        set). Other fabric registers keep their values.
    * - fabric alone
-     - Fabric registers return to their reset values (0, except ID and
-       CONFIG) and ``ahb_irq`` is 0. Traffic, SA contents, installed flags,
-       the core threshold and an armed buffer injection are untouched. A command in progress is abandoned
-       by both sides. An install in progress leaves its SA all old, all
-       new or not installed (interface document, Where requests meet). Events raised in the core while the fabric
-       side is in reset are not recorded.
+     - Fabric registers return to their reset values as read (0, except ID
+       and CONFIG) and ``ahb_irq`` is 0. The staging words themselves are
+       cleared at the next command accept, except those written since the
+       reset. Traffic, SA contents, installed flags, the core threshold and
+       an armed buffer injection are untouched. A command in progress is
+       abandoned by both sides and takes effect whole or not at all. An
+       install in progress leaves its SA all old, all new or not installed
+       (interface document, Where requests meet). Events raised in the core
+       while the fabric side is in reset are not recorded.
    * - both
      - both of the above. Either may be released first.
 
