@@ -25,6 +25,7 @@ ci-unit:
 	$(MAKE) -C tb check-vectors
 	$(MAKE) -C tests/unit
 	bash tests/unit/control/run.sh
+	bash tests/unit/crossing/run.sh
 	bash tests/unit/datapath/run.sh
 
 ci-function:
