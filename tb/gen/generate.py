@@ -10,7 +10,7 @@ from stimulus import (ATTR, CONFIG, EITHER, ERROR, EVENT_BUFFER, EVENT_LOST, EVE
                       HCLK, ID, INJECT, IRQ_ENABLE, IRQ_SEEN_CLEAR, KEY0, OKAY, OP_ARM, OP_INSTALL, OP_READ_PN,
                       OP_THRESHOLD, PN_READ_HI, PN_READ_LO, ROOT, SCI0, SCI1, SOURCE_IRQ, SOURCE_IRQ_SEEN, SSCI, STATUS,
                       THRESHOLD_HI, THRESHOLD_LO, THRESHOLD_SA, ERROR_SA, PN_LO, PN_HI, FIRST_START,
-                      LINE_BYTE_CYCLES, Association, Run, msec)
+                      LATENCY, LINE_BYTE_CYCLES, Association, Run, beat_offsets, msec)
 
 from model import vectors
 
@@ -208,8 +208,34 @@ def run_errors():
         run.read_pn(index)
         check_events(run)
     run.read_pn(3)
+
+    # op 3 taken inside an armed frame before its armed beat, the new beat behind or ahead
+    for protect in (True, False):
+        arm_replaced_in_flight(run, protect, (0, 8), (1, 0), 64)
+        arm_replaced_in_flight(run, protect, (1, 8), (0, 20), 200)
     run.finish()
     return run
+
+
+def arm_replaced_in_flight(run, protect, first, second, follow):
+    """op 3 taken inside an armed 200-byte frame at line pace, ahead of its armed beat"""
+    run.case(f"rearm beat {second[1]}")
+    run.arm(*first)
+    run.stage_arm(*second)
+    offsets = beat_offsets(25, "line", run.rng)
+    start = run.traffic_after_ahb(margin=20)
+    run.frame(200, protect=protect, index=2, pace="line", at=start)
+    run.arm_in_flight(start, start + offsets[first[1]])
+
+    # the frame's own buffer event, read once it has reached EVENTS and
+    # before the next frame's can; its ICV and FCS take up to 8 cycles more
+    last = start + offsets[-1] + LATENCY + (5 if protect else 0) + 8
+    run.wait_cycle(last + 9 * HCLK)
+    run.read_register(EVENTS)
+    run.frame(follow, protect=protect, index=2, pace="line")
+    run.wait_idle()
+    settle(run)
+    check_events(run)
 
 
 # register map, commands, PN reads, thresholds, installs against traffic

@@ -25,8 +25,13 @@ LINE_BYTE_CYCLES = Fraction("0.32") / Fraction(str(CLK_NS))
 # evidence records of killed frames
 EVIDENCE_CAUSES = {"late ingress error": 1, "key parity": 2}
 
+# fixed latency L, start beat in to start beat out
+LATENCY = 30
+
 # bench timing allowances, in core cycles
 COMMAND_BOUND = 200
+# from the end of a COMMAND write to the core taking an op 3
+ARM_ACCEPT = 10
 FRAME_DRAIN = 60
 EVENT_SETTLE = 60
 LATENCY_MAX = 36
@@ -491,12 +496,25 @@ class Run:
         for history in self.histories:
             history.engine.set_threshold(value)
 
+    def stage_arm(self, word, beat):
+        self.write(INJECT, (self.staging[INJECT] & 0x3F) | 1 << (8 + word) | beat << 16)
+
     def arm(self, word, beat):
-        value = (self.staging[INJECT] & 0x3F) | 1 << (8 + word) | beat << 16
-        self.write(INJECT, value)
+        self.stage_arm(word, beat)
         self.command(OP_ARM, 0)
         self.wait_idle()
         self.armed = (word, beat)
+
+    def arm_in_flight(self, start, before):
+        """op 3 on the staged INJECT, written in the cycle after a start beat and taken before cycle before"""
+        value = self.staging[INJECT]
+        word = {0x100: 0, 0x200: 1}[value & 0x300]
+        self.wait_cycle(start + 1)
+        self.command(OP_ARM, 0, overlap=True)
+        taken = self.ahb + ARM_ACCEPT
+        if taken >= before:
+            raise RuntimeError(f"{self.name}: op 3 may be taken at cycle {taken:.0f}, not before {before}")
+        self.armed = (word, value >> 16 & 0x7FF)
 
     # resets
 
