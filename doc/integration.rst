@@ -7,17 +7,12 @@ edge and the MAC on its east edge. Its fabric slave joins the switch's
 AHB-Lite fabric on the north edge. Every frame leaves the block a fixed
 30 ``clk`` cycles after it enters.
 
-The layout described here is that of run release-2 (run record Release
-build and sign-off), a build of commit 7fd54c1 from a clean checkout with
-``make signoff``.
-
-That run failed the ``clocks`` check on one ingress port register, whose
-clock arrived 45.5 ps after the port registers' mean at SS against
-44.45 ps. The ECO of run signoff-3 resized that register's leaf clock
-buffer on the same routed database, and its sign-off gives SIGNOFF PASS.
-The clock insertion delays below are those of signoff-3. The other
-figures are release-2's, which the ECO did not change by more than a
-rounding step.
+The layout described here is release 1.1's, that of run rel13 (run record
+Release 1.1 build and sign-off), a build from a clean checkout of commit
+08e332b with ``make views``, followed by ``make signoff`` in the same build
+folder at a commit with the same flow inputs. Its sign-off gives SIGNOFF
+PASS. Release 1.1's die is larger than release 1.0's (245.70 x 122.85 um),
+so its LEF and pin positions differ from release 1.0's.
 
 Measured figures come from that run's final database, through ``make
 integration``, which writes the clock insertion delays, the outline, the
@@ -33,19 +28,19 @@ protected or bypass, the same for every frame. Each later beat that carries
 ingress data leaves a fixed time after its ingress beat (L + 5 in a
 protected frame, L in a bypass frame). The upstream timestamp unit applies
 L as a constant correction. CONFIG bits 15:8 read L. The sustained workload
-of release-2 measured 30 cycles on each of its 66 frames, from 60 bytes to
+of rel13 measured 30 cycles on each of its 66 frames, from 60 bytes to
 9,000 bytes and above, with a spread of 0.
 
 
 Outline and pins
 ----------------
 
-The die is 245.70 x 122.85 um (30,184 um2), with the core 2.16 um inside it
-(241.38 x 118.53 um). All signal pins lie on the die edge. Positions below
+The die is 246.24 x 123.12 um (30,317 um2), with the core 2.16 um inside it
+(241.92 x 118.80 um). All signal pins lie on the die edge. Positions below
 are pin centres for orientation R0, measured along the edge from the
 south-west corner.
 
-.. list-table:: Signal pins of release-2
+.. list-table:: Signal pins of rel13
    :header-rows: 1
    :widths: 10 30 8 12 40
 
@@ -58,31 +53,31 @@ south-west corner.
      - ``in_*``
      - 88
      - M4, M6
-     - y = 12.54 to 62.65
+     - y = 10.19 to 63.08
    * - north
      - ``ahb_*``, ``hclk``
      - 89
      - M5
-     - x = 200.89 to 242.36, ``hclk`` at 238.04
+     - x = 201.32 to 242.80, ``hclk`` at 238.48
    * - east
      - ``out_*``
      - 72
      - M4
-     - y = 4.33 to 35.00
+     - y = 6.49 to 37.16
    * - south
      - ``scan_*``, ``rst_n``
      - 19
      - M5, M7
-     - x = 92.89 to 152.51, ``rst_n`` at 96.21 on M7
+     - x = 93.32 to 152.94, ``rst_n`` at 96.66 on M7
    * - south
      - ``clk``
      - 1
      - M5
      - x = 122.70
 
-The supplies enter on M9. VDD and VSS have 11 vertical stripes each,
-1.6 um wide and running from y = 2.15 to 120.70 um, at a pitch of 21.6 um
-for each net. The VSS stripes span x = 5.36 to 222.96 um and the VDD stripes
+The supplies enter on M9. VDD has 11 vertical stripes and VSS 12, each
+1.6 um wide and running from y = 2.15 to 120.97 um, at a pitch of 21.6 um
+for each net. The VSS stripes span x = 5.36 to 244.56 um and the VDD stripes
 x = 7.76 to 225.36 um, and the top connects its grid to them. Below them the
 block's horizontal M8 straps lie every 10.8 um for each net, and each SRAM
 has M5, M6 and M7 straps of its own up to M8, as the specification (Power
@@ -119,7 +114,7 @@ their OCV derates. Each clock pin is driven by a BUFx4, as the sign-off
 constraints assume. The SRAM clock pins of ``clk`` (nine on six macros)
 have buffers of their own at the macros, fed from the register tree.
 
-.. list-table:: Clock insertion delay in signoff-3 (ps, least to greatest, mean in parentheses)
+.. list-table:: Clock insertion delay in rel13 (ps, least to greatest, mean in parentheses)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -129,27 +124,27 @@ have buffers of their own at the macros, fed from the register tree.
      - TT
      - FF
    * - ``clk``
-     - 8,082 flip-flops
-     - 211.9 to 317.0 (275.6)
-     - 156.9 to 238.2 (204.8)
-     - 125.5 to 193.3 (164.2)
+     - 8,095 flip-flops
+     - 236.5 to 299.2 (272.6)
+     - 175.6 to 224.3 (202.7)
+     - 140.3 to 181.6 (162.5)
    * - ``clk``
      - 9 SRAM clock pins
-     - 258.4 to 290.3 (281.1)
-     - 193.5 to 219.7 (210.7)
-     - 156.0 to 178.9 (170.2)
+     - 261.4 to 288.4 (280.3)
+     - 195.8 to 216.5 (210.2)
+     - 158.1 to 174.9 (169.8)
    * - ``hclk``
-     - 937 flip-flops
-     - 189.9 to 248.1 (229.5)
-     - 145.9 to 189.7 (174.7)
-     - 120.9 to 156.4 (143.3)
+     - 960 flip-flops
+     - 219.9 to 243.8 (234.4)
+     - 167.7 to 187.8 (179.0)
+     - 138.0 to 156.2 (147.5)
 
 Port budgets count from the mean clock arrival at the block's registers.
 The top's tree must therefore reach the block's clock pin the mean
 insertion delay ahead of the top's own flip-flops on the ports, so that
 both see the edge at the same time. The ``clk`` port registers have a mean
-arrival of 270.6 ps at SS, and none is more than 42.1 ps from it in
-signoff-3 (the sign-off allows 44.45 ps).
+arrival of 267.6 ps at SS, and none is more than 20.7 ps from it in
+rel13 (the sign-off allows 44.45 ps).
 
 
 Resets
@@ -251,37 +246,34 @@ Scan is full. Every flip-flop except the three of the ``rst_n`` synchronizer
 is on one of eight chains, and no chain mixes clocks. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Chains of release-2
+.. list-table:: Chains of rel13
    :header-rows: 1
 
    * - chains
      - clock
      - flip-flops each
-   * - 0 to 5
+   * - 0 to 6
      - ``clk``
-     - 1,154
-   * - 6
-     - ``clk``
-     - 1,155
+     - 1,156
    * - 7
      - ``hclk``
-     - 937
+     - 960
 
 ``scan_mode`` opens every clock gate and takes the core reset from
-``rst_n``. ``scan_en`` selects shift. A full load takes 1,155 shift cycles
-(11.55 us at 100 MHz). The order of each chain is listed by the flow's
+``rst_n``. ``scan_en`` selects shift. A full load takes 1,156 shift cycles
+(11.56 us at 100 MHz). The order of each chain is listed by the flow's
 placement stage in build/flow/scan_chains.rpt.
 
 
 Power and supply drop
 ---------------------
 
-On the sustained workload at TT in ``func``, release-2 gives 70.1 mW. The
-six SRAMs account for 28.1 mW of it and the clock tree for 9.5 mW. Each SRAM
+On the sustained workload at TT in ``func``, rel13 gives 70.0 mW. The
+six SRAMs account for 28.0 mW of it and the clock tree for 9.6 mW. Each SRAM
 is counted at its Liberty power on the workload, 3.2 to 6.2 mW. The SRAM
 Liberty is typical-only, so the SRAM power is an estimate.
 
-.. list-table:: Static drop in release-2, every instance at its workload power
+.. list-table:: Static drop in rel13, every instance at its workload power
    :header-rows: 1
 
    * - rail
@@ -289,19 +281,20 @@ Liberty is typical-only, so the SRAM power is an estimate.
      - at
      - delay-buffer macro ``u_buffer_side.u_macro``
    * - VDD
-     - 1.12% (7.87 mV)
-     - standard cells east of ``u_buffer_side.u_macro`` (133.76, 27.81 um)
-     - 1.03%
+     - 1.16% (8.15 mV)
+     - ``clkbuf_memory_1``, the clock buffer of ``u_buffer_side.u_macro``
+       just east of it (134.03, 27.81 um)
+     - 1.04%
    * - VSS
-     - 1.02% (7.16 mV)
-     - ``u_buffer_side.u_macro``
-     - 1.02%
+     - 1.18% (8.25 mV)
+     - ``clkbuf_memory_1`` (134.03, 28.08 um)
+     - 1.03%
 
 The specification's limit is 2% per rail. Every SRAM counts above the
 1.5 mW that the limit assumes, and the other five macros drop at most
-0.85%. The drop is computed with ideal supplies at the block's 11 M9 pins
-of each net, so the top's own drop to those pins adds to it. The SRAM power
-is an estimate, and so is the drop.
+0.88%. The drop is computed with ideal supplies at the block's M9 pins
+(11 of VDD and 12 of VSS), so the top's own drop to those pins adds to
+it. The SRAM power is an estimate, and so is the drop.
 
 
 Hand-off

@@ -11,9 +11,8 @@ macros.
 
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: release 1.1 is being laid out by the whole flow from a clean
-build (run rel13); until it is signed off, the figures below are release
-1.0's from run signoff-3.**
+**Status: release 1.1 is signed off (SIGNOFF PASS, run rel13). Its
+release bars are running; the runs table gives their result.**
 
 * Release 1.1 carries three RTL changes, each with a test that fails on
   the RTL before it and passes after it:
@@ -28,9 +27,13 @@ build (run rel13); until it is signed off, the figures below are release
     tests/unit/crossing).
 * Release 1.1 is laid out by the whole flow, not as an ECO on release
   1.0's database. Run rel13 is `make views` in a fresh clone of commit
-  08e332b, with an empty build folder and HOME, at 8 threads; its sign-off
-  run follows at the commit that carries the tests and documents, whose
-  flow inputs are those of 08e332b.
+  08e332b, with an empty build folder and HOME, at 8 threads (152
+  minutes). The clone was then moved to commit 2ffc28b, which adds the
+  tests, documents and the sign-off configuration's comments but no flow
+  input, and `make signoff` ran in the same build folder: every stage kept
+  its input hashes, and the whole `signoff run --record`, the own checks
+  and the integration report ran (29 minutes). Every figure below comes
+  from rel13.
 * Release 1.0 was signed off (SIGNOFF PASS, run signoff-3; run record
   Release build and sign-off). The ECO that was to carry the threshold
   change onto its database did not reach a clean route (run record
@@ -40,32 +43,31 @@ build (run rel13); until it is signed off, the figures below are release
 
 ## Targets and results
 
-These are release 1.0's figures from run signoff-3 (run record Release
-build and sign-off), unless the last column says otherwise. A clean build
-of the current flow gives a different routed layout (release12 above),
-whose sign-off figures are not in yet.
+These are release 1.1's figures from run rel13 (run record Release 1.1
+build and sign-off): `SIGNOFF PASS msec_tx: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, no negative slack | +3.5 ps func; +220.9 ps at TT, +332.9 ps at FF | signoff timing, func |
-| hold | no negative slack | +2.6 ps at FF, +11.2 ps at SS, +7.3 ps at TT, in both modes; SRAM inputs at least +26.8 ps at FF on the flow's extraction (release-2) | signoff timing, func and shift |
-| shift mode | no negative slack | setup +4,100.7 ps at SS | signoff timing, shift |
-| GHASH accumulate loop | met at SS with 5% OCV and no exception | +106.1 ps at SS after routing; no path exception moves the slack of any of its 768 pins | runs/ghash_loop_route.rpt, runs/ghash_loop_exceptions.rpt |
+| core clock at SS, 0.63 V, 100 C | 889 ps, no negative slack | +8.0 ps func; +230.0 ps at TT, +305.9 ps at FF | signoff timing, func |
+| hold | no negative slack | +5.9 ps at FF, +8.0 ps at SS, +8.1 ps at TT, in both modes | signoff timing, func and shift |
+| shift mode | no negative slack | setup +4,028.0 ps at SS | signoff timing, shift |
+| GHASH accumulate loop | met at SS with 5% OCV and no exception | +127.3 ps at SS after routing; no path exception moves the slack of any of its 768 pins | runs/ghash_loop_route.rpt, runs/ghash_loop_exceptions.rpt |
 | latency, first beat in to first beat out | at most 36 cycles, the same for every frame | 30 cycles, spread 0, for 60-byte and jumbo frames alike | signoff bench, runs/bench_workload.txt |
 | line rate, sustained | at least 25 Gb/s | 25.000 Gb/s (printed truncated to three decimals) | signoff bench, runs/bench_workload.txt |
-| size | about 87,000 synthesized cells at three AES units, the smallest setting; at most 150,000 synthesized (1.5 times the planned 100,000). The first estimate of 50,000 is not reachable without cutting function | 85,934 synthesized; 96,703 placed logic cells (taps and fill aside) | signoff size, layout_rules |
-| outline | 2:1, west to east | 245.70 x 122.85 um (core 241.38 x 118.53 um) | signoff figures |
-| die area | at most 30,451 um2, the outline at RTL freeze | 30,184 um2 | signoff goals |
-| utilization at the floorplan | 54% | 54.08% | floorplan stage |
-| SLVT share | at most 32% of cells | 20.2% | layout_rules |
+| size | about 87,000 synthesized cells at three AES units, the smallest setting; at most 150,000 synthesized (1.5 times the planned 100,000). The first estimate of 50,000 is not reachable without cutting function | 85,709 synthesized; 95,347 placed standard cells (taps and fill aside) | signoff size, layout_rules |
+| outline | 2:1, west to east | 246.24 x 123.12 um (core 241.92 x 118.80 um) | signoff figures |
+| die area | at most 30,451 um2, the outline at RTL freeze | 30,317 um2 | signoff goals |
+| utilization at the floorplan | 54% | 53.98% | floorplan stage |
+| SLVT share | at most 32% of cells | 20.7% | layout_rules |
 | signal routing | M1 to M7 | M2 to M7, 0 global-route overflow, 0 router violations, no wire above M7 | signoff routing, layout_rules |
 | slew, load | 320 ps (Liberty) | pass | signoff electrical |
-| port registers' clock arrival | within 5% of the period (44.45 ps) of their mean | 42.1 ps at worst | signoff clocks |
-| static IR drop | 2% per rail, assuming 1.5 mW per SRAM; sign-off counts each SRAM at its Liberty power | 1.12% (7.87 mV) at worst | signoff ir |
-| power on the workload | estimate | 70.1 mW at TT, of which the SRAMs 28.1 mW | signoff power |
+| port registers' clock arrival | within 5% of the period (44.45 ps) of their mean | 20.7 ps at worst | signoff clocks |
+| static IR drop | 2% per rail, assuming 1.5 mW per SRAM; sign-off counts each SRAM at its Liberty power | 1.18% (8.25 mV) at worst | signoff ir |
+| power on the workload | estimate | 70.0 mW at TT, of which the SRAMs 28.0 mW | signoff power |
 | DRC, LVS | clean | pass | signoff drc, lvs |
-| equivalence | final netlist equal to the RTL | pass; 14 of 28,399 compare points rest on random runs | signoff rtl, equiv |
-| testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass; lines 99.6%, branches 98.7%; 28 of 30 and 19 of 20 mutants caught | signoff bench, coverage, mutants |
+| equivalence | final netlist equal to the RTL | pass; 14 of 28,507 compare points rest on random runs | signoff rtl, equiv |
+| testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass; lines 99.66%, branches 98.78%; 28 of 30 and 19 of 20 mutants caught | signoff bench, coverage, mutants |
 | gate-level simulation | whole bench on both netlists | pass | signoff gatesim |
 
 ## Exit criteria
@@ -100,7 +102,7 @@ scan chains, power and the static drop.
 
 ## Release notes
 
-### Release 1.1 (in progress)
+### Release 1.1
 
 * Threshold event: EVENTS bit 0 is set, and THRESHOLD_SA records the SA,
   for a frame that is not lookup-killed whose PN equals a non-zero
@@ -119,15 +121,17 @@ scan chains, power and the static drop.
   wrote.
 * Software: after `ahb_hresetn`, repeat every command not seen to finish;
   the integration notes (Resets) say what to do after a core reset.
-* Layout: a new run of the whole flow from the release 1.1 RTL. The
-  outline and figures are given above once its sign-off is in.
+* Layout: a new run of the whole flow from the release 1.1 RTL (run
+  rel13). The die is 246.24 x 123.12 um, against release 1.0's 245.70 x
+  122.85 um, so the LEF and the pin positions differ; every pin keeps its
+  edge and layer (integration notes, Pins).
+* Latency: unchanged, 30 `clk` cycles for every frame.
 
 ### Release 1.0
 
-Release 1.0 is the commit that carries these notes. Its flow inputs are those of commit fb0d2d9,
-whose build (release-2 through its routed database, then the ECO round of
-signoff-3) gave every figure above; later commits change only documents,
-run records, runs/signoff.csv and the pending list.
+Release 1.0 is commit 1a8e024. Its flow inputs are those of commit
+fb0d2d9, whose build (release-2 through its routed database, then the ECO
+round of signoff-3) gave its figures.
 
 * Contents: the RTL frozen at 6d55ac1, the testbench and reference model,
   the SDC of the func and shift modes, the flow from synthesis to GDS with
@@ -192,7 +196,7 @@ Tools the project needs: the `signoff` command (version 1.6d), Yosys with
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Python 3 with the
 `cryptography` package. `.ci/run` installs the Debian and PyPI packages.
 Only SIGNOFF PASS from `signoff` is a sign-off. runs/signoff.csv is written
-by `signoff run signoff/msec_tx.toml --record` (run signoff-3).
+by `signoff run signoff/msec_tx.toml --record` (run rel13).
 
 ## Layout of the repository
 
