@@ -151,18 +151,16 @@ round of signoff-3) gave its figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6d55ac1, the RTL of every layout above. The
-outline at the freeze was 246.78 x 123.39 um, which the die-area goal
-keeps as its bound. The synthesis that keeps register arrays and state
-encodings as the RTL has them gives a smaller netlist and a die of
-245.70 x 122.85 um. A later change to rtl/ needs a reason from a report,
-a review or a failing test, recorded under runs/ with the change. Release
-1.1 changes rtl/ for the threshold event and two faults of the command
-path, each with the test that fails without it.
+Release 1.0's RTL was frozen at commit 6d55ac1. The outline at the freeze
+was 246.78 x 123.39 um, which the die-area goal keeps as its bound. A
+change to rtl/ needs a reason from a report, a review or a failing test,
+recorded under runs/ with the change. Release 1.1's RTL is that of commit
+45c2d7e: the threshold event and two faults of the command path, each with
+the test that fails without it.
 
 ## Open items
 
-The pending list holds the locked row msec_tx_eco:*, for the ECO's layout, which is no longer built. These stand as written notes.
+Nothing is on the pending list. These stand as written notes.
 
 | item | state |
 |---|---|
@@ -171,6 +169,10 @@ The pending list holds the locked row msec_tx_eco:*, for the ECO's layout, which
 | `--release` bars | not yet run on release 1.1's layout |
 | repeatability | placement and the tree's repair with mirroring in a session of its own repeat on this machine; detailed routing, the timing ECO and finishing were not run twice from one input, and no stage was run on a second machine (run record Repeatable build) |
 | release 1.0's timing ECO | on release11's layout (the first repeatability fix) it repaired 508 endpoints and stopped on congestion, and a trial that allowed the congestion wrote a database with 8,473 router violations, since the script checks for wires and not for the router's count; that weakness of the script stands |
+| op 3 with no word selected | with INJECT bits 9:8 both 0, an op 3 arms nothing and replaces a pending arm, so it cancels it; the interface document does not state this and no bench case covers it |
+| abandoned install | an install abandoned by a reset still writes its first words one cycle after `cmd_valid` falls, after its installed flag was cleared, so the SA is left not installed as the interface allows (seen in the crossing unit bench) |
+| crossing unit bench | one fixed assignment of skews, no metastability, nominal clock periods only (run record Fabric reset against a command capture) |
+| four AES units | the sign-off bench runs three; the op 3 cases also passed with four units in a Verilator build outside `signoff` (run record Buffer injection arm replaced in flight) |
 | drt::check_drc markers on release 1.0 | on signoff-3's final database, drt::check_drc over one box of the die reported 208 markers between nets (20 corner spacing, 32 metal spacing, 135 EOL keep-out, 13 EOL spacing, 8 minimum width) that sign-off's routing check did not report in the tiles it ran; not investigated |
 
 ## Using the repository
