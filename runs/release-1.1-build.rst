@@ -114,11 +114,22 @@ SLVT at 20.7% of 95,347 cells, clock_slew).
      - 14 of 28,399
      - 14 of 28,507
 
+Release bars
+------------
+
+``make release`` ran on the same build folder at commit cb8a3f3, which
+empties the pending list, with the figures that ``--record`` had written:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS msec_tx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Not run or not shown
 --------------------
 
-The release bars' result is added to the runs table when they finish.
 Detailed routing was not run twice from one input, so whether a second
 clean build gives the same routed database is not shown. The sign-off
 bench runs three AES units. The four-unit setting ran only in the bench
-of the op 3 record, outside ``signoff``.
+of the op 3 record, outside ``signoff``. ``lock`` was not applicable in
+the clone; ``signoff lock`` in the working repository passes.

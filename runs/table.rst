@@ -265,7 +265,7 @@ macros.
      - threshold-eco
    * - rel13
      - 08e332b (views); 2ffc28b (sign-off, same flow inputs)
-     - whole sign-off run of release 1.1, SIGNOFF PASS
+     - whole sign-off run of release 1.1, SIGNOFF PASS; release bars at cb8a3f3, SIGNOFF PASS
      - +8.0
      - 0.0
      - +5.9

@@ -11,8 +11,10 @@ macros.
 
 ![routed msec_tx: SRAM macros along the north edge and at the south centre, standard cells elsewhere](runs/final.png)
 
-**Status: release 1.1 is signed off (SIGNOFF PASS, run rel13). Its
-release bars are running; the runs table gives their result.**
+**Status: release 1.1 is signed off (SIGNOFF PASS, run rel13), and its
+release bars pass: `signoff run --release` at commit cb8a3f3 on rel13's
+build gave `SIGNOFF PASS msec_tx: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults`.**
 
 * Release 1.1 carries three RTL changes, each with a test that fails on
   the RTL before it and passes after it:
@@ -166,7 +168,7 @@ Nothing is on the pending list. These stand as written notes.
 |---|---|
 | surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
-| `--release` bars | not yet run on release 1.1's layout |
+| lock in the clean clone | `lock` is not applicable in rel13's clone, which has no locked limits beside it; `signoff lock` in the working repository passes |
 | repeatability | placement and the tree's repair with mirroring in a session of its own repeat on this machine; detailed routing, the timing ECO and finishing were not run twice from one input, and no stage was run on a second machine (run record Repeatable build) |
 | release 1.0's timing ECO | on release11's layout (the first repeatability fix) it repaired 508 endpoints and stopped on congestion, and a trial that allowed the congestion wrote a database with 8,473 router violations, since the script checks for wires and not for the router's count; that weakness of the script stands |
 | op 3 with no word selected | with INJECT bits 9:8 both 0, an op 3 arms nothing and replaces a pending arm, so it cancels it; the interface document does not state this and no bench case covers it |
