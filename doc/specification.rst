@@ -1052,9 +1052,9 @@ Reads past an array's last word
 The register arrays below have fewer words than their index can address.
 Synthesis ties a read past the last word to 0, as the sign-off's rtl check
 reads it (run record RTL equivalence of the synthesized netlist).
-No other net that is read may be left undriven. The synthesis of a patched
-RTL lists every undriven net before it ties them to 0, and stops on a read
-one outside this table.
+No other net that is read may be left undriven. The flow lists every
+undriven net of the synthesis before they are tied to 0, and stops on a
+read one outside this table.
 
 .. list-table::
    :header-rows: 1
