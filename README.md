@@ -106,6 +106,10 @@ scan chains, power and the static drop.
 
 ### Release 1.1
 
+Release 1.1's flow inputs are those of commit 08e332b, which run rel13
+built; later commits change tests, documents, run records and the
+sign-off configuration's comments and pending list.
+
 * Threshold event: EVENTS bit 0 is set, and THRESHOLD_SA records the SA,
   for a frame that is not lookup-killed whose PN equals a non-zero
   threshold, or lies above it with its low 16 bits all 0. Release 1.0
