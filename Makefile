@@ -1,7 +1,8 @@
 FLOW_TARGETS = synth undriven floorplan pdn scan place report cts route eco finish gds lef liberty views integration loop-exceptions loop-exceptions-negative
 
 .PHONY: $(FLOW_TARGETS) clean ci ci-unit ci-function ci-place ci-early ci-check undriven-negative \
-	signoff signoff-run signoff-checks release excerpts digests
+	signoff signoff-run signoff-checks release excerpts digests \
+	staging-mutants staging-mutants-negative
 
 $(FLOW_TARGETS):
 	$(MAKE) -f flow/Makefile $@
@@ -11,13 +12,15 @@ clean:
 
 # the test command: model, unit benches and vectors, then the sign-off
 # bench with coverage and mutants beside the flow through placement, then
-# the early sign-off and the floorplan check on the placed database
+# the early sign-off and the floorplan check on the placed database, then
+# the staging-decode mutants against the sign-off bench
 CI_OUT = build/ci
 
 ci: ci-unit
 	$(MAKE) -j 3 ci-function undriven-negative ci-place
 	$(MAKE) ci-early ci-check
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) staging-mutants staging-mutants-negative
+	@echo "ci: 8 passed, 0 failed"
 
 ci-unit:
 	python3 -m model.msec --selftest
@@ -42,6 +45,19 @@ undriven-negative:
 	if python3 flow/undriven.py $(NEGATIVE)/flow/undriven.json doc/specification.rst > $(NEGATIVE)/undriven.log 2>&1; then \
 		echo "the guard passed an rtl with an undriven net"; exit 1; fi
 	grep "not named by the specification" $(NEGATIVE)/undriven.log
+
+# every staging word written while busy: the sign-off bench must fail on
+# each one-line mutant of the staging-address decode, and the script must
+# fail on an equivalent rewrite that no bench can see
+staging-mutants:
+	python3 tests/staging/run.py --work build/staging
+
+staging-mutants-negative:
+	mkdir -p build
+	if python3 tests/staging/run.py --mutants tests/staging/negative.txt --work build/staging_negative \
+		> build/staging_negative.log 2>&1; then \
+		cat build/staging_negative.log; echo "the script passed a mutant that the bench cannot see"; exit 1; fi
+	grep "STAGING MUTANTS FAIL: 1 of 1 not caught" build/staging_negative.log
 
 # global placement is routability-driven only here, to keep CI short; the
 # check uses the same settings, so it finds every stage up to date

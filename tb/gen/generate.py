@@ -7,10 +7,10 @@ from dataclasses import replace
 from pathlib import Path
 
 from stimulus import (ATTR, CONFIG, EITHER, ERROR, EVENT_BUFFER, EVENT_LOST, EVENT_PARITY, EVENT_THRESHOLD, EVENTS,
-                      HCLK, ID, INJECT, IRQ_ENABLE, IRQ_SEEN_CLEAR, KEY0, OKAY, OP_ARM, OP_INSTALL, OP_READ_PN,
-                      OP_THRESHOLD, PN_READ_HI, PN_READ_LO, ROOT, SCI0, SCI1, SOURCE_IRQ, SOURCE_IRQ_SEEN, SSCI, STATUS,
-                      THRESHOLD_HI, THRESHOLD_LO, THRESHOLD_SA, ERROR_SA, PN_LO, PN_HI, FIRST_START,
-                      LATENCY, LINE_BYTE_CYCLES, Association, Run, beat_offsets, msec)
+                      HASH0, HCLK, ID, INJECT, IRQ_ENABLE, IRQ_SEEN_CLEAR, KEY0, OKAY, OP_ARM, OP_INSTALL, OP_READ_PN,
+                      OP_THRESHOLD, PN_READ_HI, PN_READ_LO, ROOT, SALT0, SCI0, SCI1, SOURCE_IRQ, SOURCE_IRQ_SEEN, SSCI,
+                      STAGING, STATUS, THRESHOLD_HI, THRESHOLD_LO, THRESHOLD_SA, ERROR_SA, PN_LO, PN_HI, FIRST_START,
+                      LATENCY, LINE_BYTE_CYCLES, Association, Run, beat_offsets, msec, word_bytes)
 
 from model import vectors
 
@@ -394,8 +394,48 @@ def run_install():
     run.read_pn(7)
     run.read_pn(6)
     check_events(run)
+
+    staging_words_while_busy(run)
     run.finish()
     return run
+
+
+def staging_words_while_busy(run):
+    """every staging word written while busy: each write gets ERROR and has no effect, which the reads of the
+    readable words and an install of the SA staged before, with no staging write after it, show at the ports"""
+    run.case("staging busy")
+    staged = Association(run.rng)
+    run.stage_sa(staged)
+    sa = staged.sa
+    values = dict(run.staging)
+    for number in range(8):
+        values[KEY0 + 4 * number] = word_bytes(sa.key, 4 * number)
+    for number in range(4):
+        values[HASH0 + 4 * number] = word_bytes(sa.hash_subkey, 4 * number)
+    for number in range(3):
+        values[SALT0 + 4 * number] = word_bytes(sa.salt, 4 * number)
+    words = sorted(values)
+    if len(words) != 24:
+        raise RuntimeError(f"{run.name}: {len(words)} staging words, not 24")
+    # three writes per busy window, each with the complement of the staged word, then STATUS still busy
+    for first in range(0, len(words), 3):
+        run.command(OP_READ_PN, 6)
+        for address in words[first:first + 3]:
+            run.write(address, ~values[address], response=ERROR)
+        run.read(STATUS, lambda history: 1, compare_mask=0x1)
+        run.wait_idle()
+        for history in run.histories:
+            history.pn_read = history.engine.read_pn(6)
+    run.read_register(PN_READ_LO)
+    for address in sorted(STAGING):
+        run.read_register(address)
+    run.install(10, staged, stage=False)
+    run.traffic_after_ahb()
+    run.frame(60, index=10)
+    run.frame(93, index=10)
+    settle(run)
+    run.read_pn(10)
+    check_events(run)
 
 
 # each reset alone and together, in mid traffic, and the first transfers after it

@@ -420,9 +420,13 @@ class Run:
         if response == OKAY and op == OP_ARM:
             self.staging[INJECT] &= ~0x300
 
-    def issue_install(self, index, association: Association, inject=0, overlap=False):
-        """staging writes and the COMMAND write, with no wait and no effect on the model"""
-        self.stage_sa(association, inject)
+    def issue_install(self, index, association: Association, inject=0, overlap=False, stage=True):
+        """staging writes and the COMMAND write, with no wait and no effect on the model; with stage False the
+        COMMAND write alone, which installs the association staged last"""
+        if stage:
+            self.stage_sa(association, inject)
+        elif association.sa is not self.last_staged or inject != self.staging[INJECT] & 0x3F:
+            raise RuntimeError(f"{self.name}: an install without staging writes takes the SA staged last")
         if not overlap and self.ahb_low < self.last_start + 10:
             self.wait_cycle(self.last_start + 10)
         low = self.ahb_low
@@ -430,8 +434,8 @@ class Run:
         self.install_count += 1
         return dict(index=index, sa=association.sa, inject=inject, tag=self.install_count, low=low, mark=None)
 
-    def install(self, index, association: Association, inject=0, wait=True, overlap=False):
-        pending = self.issue_install(index, association, inject, overlap)
+    def install(self, index, association: Association, inject=0, wait=True, overlap=False, stage=True):
+        pending = self.issue_install(index, association, inject, overlap, stage)
         if not wait:
             self.pending = pending
             for history in self.histories:

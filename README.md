@@ -185,7 +185,7 @@ Nothing is on the pending list. These stand as written notes.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches (the command crossing under a fabric reset among them), bench, coverage and mutants through `signoff`, the undriven-net guard's negative case, the flow through placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model tests, unit benches (the command crossing under a fabric reset among them), bench, coverage and mutants through `signoff`, the undriven-net guard's negative case, the flow through placement, `signoff --early` on the placed database, the floorplan check, and the staging-decode mutants with their negative case |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, placement with scan stitching |
 | `make signoff` | every stage to GDS and the views, then the whole `signoff run` with `--record` (it rewrites runs/signoff.csv), the own checks and the integration report; fails where one fails |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF (one corner a session), final netlist, SPEF and the SDC of each mode, in build/flow/ |
@@ -194,6 +194,7 @@ Nothing is on the pending list. These stand as written notes.
 | `make loop-exceptions` | the slack of every GHASH loop pin with the func constraints and with their path exceptions dropped, in build/flow/ghash_loop_exceptions.rpt; fails if one moves (`make loop-exceptions-negative` must fail) |
 | `make excerpts RUN=name` | after a whole sign-off run and `make loop-exceptions`: runs/worst_paths.rpt, the loop reports, the bench lines of the exit criteria and runs/final.png |
 | `make undriven`, `make undriven-negative` | the undriven-net guard on the synthesis (flow/undriven.py), and the guard on an RTL that reads a net nothing drives, where it must fail |
+| `make staging-mutants`, `make staging-mutants-negative` | one-line mutants of the staging-address decode in rtl/ahb_regs.sv (tests/staging/mutants.txt), each of which the sign-off bench must fail, and an equivalent rewrite, on which the script must fail (run record Staging words written while busy) |
 | `make release` | the release bars, in build/release/msec_tx |
 | `make digests` | a DEF digest of each stage's database, to compare two builds |
 | `make -C tests/unit` | unit benches of the AES unit, S-box, GHASH and CRC-32; tests/unit/control, crossing and datapath have run.sh scripts of their own |
