@@ -109,6 +109,38 @@ branches 98.78% (565 of 572), mutants 28 of 30 and 19 of 20, the same
 survivors as in the run record Mutants and coverage on the first passing
 bench.
 
+Sign-off of this commit (run rel14)
+-----------------------------------
+
+``make views`` ran in a fresh clone of commit 2f4ca3f, whose flow inputs
+are those of commit 08e332b, with an empty build folder and HOME, at 8
+threads: 9,349 s. The clone then moved to commit a027f7e, which changes
+the bench, its vectors, tests/staging, the Makefile's CI targets and
+documents, and ``make signoff`` ran in the same build: every flow stage
+was up to date, and the whole ``signoff run signoff/msec_tx.toml -j 8
+--record``, the own checks and the integration report ran (1,891 s).
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 28 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  gatesim      20 of 20 items passed, 928 s
+   PASS  mutants      2 of 2 items passed, 1489 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=85709 die_area_um2=30317 ... cell_area_um2=12240 ... power_mw=69.963 period_ns=0.889 setup_slack_ns=0.008492 hold_slack_ns=0.005778 ...
+   SIGNOFF PASS msec_tx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The install run, case ``staging busy`` included, passes on the RTL and,
+in gatesim, on the synthesized and the final netlist from each of the four
+initial states. Flow figures: global route and repair +11.6 ps setup at SS
+and +14.2 ps hold at FF, 0 overflow (rel13's figures); detailed route 0
+violations at +7.4 / +6.8 ps, 61 minutes at up to 31.5 GB; timing ECO +8.5
+/ +6.9 ps. Sign-off: +8.5 ps setup at SS, +5.8 ps hold at FF, clk port
+registers within 20.95 ps of their mean, IR drop 1.18% (8.25 mV), 70.0 mW.
+``lock`` is not applicable in the clone, which has no locked limits beside
+it. runs/signoff.csv keeps rel13's row: rel14's setup slack is 6.5% above
+it. The release bars were not run on rel14.
+
 Not shown: the case writes each staging word once, in one order, in the
 first busy cycles after op 2's COMMAND write. It does not write them in
 the last cycles of a busy window, during an op 1, op 3 or op 4, or with a

@@ -5,7 +5,7 @@ One row a run. Slack figures are in ps, setup at SS and hold at FF, with
 5% OCV and 27 ps (setup) or 8 ps (hold) of uncertainty. Placement figures
 use ideal clocks and placement parasitics; the SRAM timing rests on the
 macros' typical-only Liberty with a 10% derate. Rows up to route-2 give the
-flow's own figures; release-1, signoff-2, release-2, signoff-3 and rel13 give those of the whole
+flow's own figures; release-1, signoff-2, release-2, signoff-3, rel13 and rel14 give those of the whole
 ``signoff run``, with its own extraction. Area is standard-cell area without
 macros.
 
@@ -273,3 +273,13 @@ macros.
      - 0
      - 12,240
      - release-1.1-build
+   * - rel14
+     - 2f4ca3f (views); a027f7e (sign-off, same flow inputs)
+     - whole sign-off run of a027f7e's bench, SIGNOFF PASS; release bars not run
+     - +8.5
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 12,240
+     - staging-busy-bench

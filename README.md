@@ -16,6 +16,18 @@ release bars pass: `signoff run --release` at commit cb8a3f3 on rel13's
 build gave `SIGNOFF PASS msec_tx: 28 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults`.**
 
+* The sign-off bench has one more case since rel13: every staging word
+  written while busy must get ERROR and change nothing (commit a027f7e;
+  run record Staging words written while busy). Run rel14 signed off
+  that commit: `make views` in a fresh clone of commit 2f4ca3f, whose flow
+  inputs are those of 08e332b, with an empty build folder and HOME, at 8
+  threads (156 minutes); then the clone moved to a027f7e and `make
+  signoff` ran in the same build (32 minutes): `SIGNOFF PASS msec_tx: 27
+  passed`, at +8.5 ps setup at SS and +5.8 ps hold at FF, with the own
+  checks and the integration report passing. The figures below stay
+  rel13's, and runs/signoff.csv holds rel13's row; the release bars were
+  not run on rel14.
+
 * Release 1.1 carries three RTL changes, each with a test that fails on
   the RTL before it and passes after it:
   * the threshold event past the threshold as well as at it (run record
@@ -173,7 +185,7 @@ Nothing is on the pending list. These stand as written notes.
 | surviving mutants | three, each traced through the RTL in the run record Mutants and coverage on the first passing bench |
 | SRAM figures | timing, power and drop of the SRAMs rest on the kit's typical-only abstracts, so they are estimates |
 | lock in the clean clone | `lock` is not applicable in rel13's clone, which has no locked limits beside it; `signoff lock` in the working repository passes |
-| repeatability | placement and the tree's repair with mirroring in a session of its own repeat on this machine; detailed routing, the timing ECO and finishing were not run twice from one input, and no stage was run on a second machine (run record Repeatable build) |
+| repeatability | placement and the tree's repair with mirroring in a session of its own repeat on one machine (run record Repeatable build). rel14, a second clean build of rel13's flow inputs on a later machine, gave rel13's figures through global route and repair (+11.6 ps setup, +14.2 ps hold), but its detailed route gave +7.4 / +6.8 ps where rel13's gave +6.8 / +7.8 ps, and its sign-off +8.5 / +5.8 ps where rel13's gave +8.0 / +5.9 ps. No digests were compared, so whether the machine or the router's run differs is not known; detailed routing was not run twice from one input |
 | release 1.0's timing ECO | on release11's layout (the first repeatability fix) it repaired 508 endpoints and stopped on congestion, and a trial that allowed the congestion wrote a database with 8,473 router violations, since the script checks for wires and not for the router's count; that weakness of the script stands |
 | op 3 with no word selected | with INJECT bits 9:8 both 0, an op 3 arms nothing and replaces a pending arm, so it cancels it; the interface document does not state this and no bench case covers it |
 | abandoned install | an install abandoned by a reset still writes its first words one cycle after `cmd_valid` falls, after its installed flag was cleared, so the SA is left not installed as the interface allows (seen in the crossing unit bench) |
